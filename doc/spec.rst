@@ -1,0 +1,548 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst    specification of the writeback stage
+.. ---------------------------------------------------------------------------
+
+======================================
+Nemunas-WB Load-Return Writeback Stage
+======================================
+
+1 Design
+========
+
+Nemunas-WB is the load-return writeback stage and register-bank arbiter of
+one GPU streaming multiprocessor (SM). Load fragments arrive on three return
+streams (scratchpad, L1 hit and L1 fill). The top level, ``nemunas_wb``, steers
+each fragment to the slice that owns its destination bank. Each of eight
+identical slices, ``wb_slice``, extends sub-word loads, stages fragments in a
+64-entry buffer, writes them into its register bank in cycles that ALU results
+leave free, and returns a release to the sub-core scheduler when both halves of
+a destination register are written. The block carries its own production test:
+full scan, an IEEE 1149.1 TAP and at-speed March C- MBIST of its 72 macros.
+
+The block is built in ASAP7 at 1.0 GHz and signed off at SS (0.63 V, 100 C)
+and FF in five modes. The ports and registers seen from outside are defined in
+the interface document (*Nemunas-WB Interface*), which also gives the outcome
+wherever two requests meet on one resource.
+
+The main figures are listed below.
+
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+Core clock                     ``clk``, 1.0 ns (10 ns in scan shift)
+Test clock                     ``tck``, 20 ns, asynchronous to ``clk``
+Slices                         8, one a register bank
+Macros                         72 ``fakeregfile_64x64`` (9 a slice)
+Completion-tracker entries     ``TRACKER_ENTRIES`` a slice (section 4.6)
+Sustained throughput           at least 2.4 fragments a cycle (section 6)
+ALU result latency             3 cycles, fixed
+Bypassed load latency          5 cycles, without contention
+Scan chains                    136 (16 a slice, 8 in the top)
+=============================  ==========================================
+
+2 Fragments and banks
+=====================
+
+A fragment carries one half of one warp register, 16 lanes of 32 bits. Its
+fields are listed below.
+
+=======  ====  =============================================================
+Field    Bits  Meaning
+=======  ====  =============================================================
+data     512   lane i in bits 32i+31..32i, sub-word loads right-aligned
+mask     16    lanes written
+warp     6     64 warps; the sub-core is warp[1:0]
+reg      8     destination register
+half     1     0 for threads 0 to 15, 1 for threads 16 to 31
+ext      3     extension type (table below)
+=======  ====  =============================================================
+
+The extension types are listed below. Extension acts on every lane, masked or
+not; the mask only selects the lanes written.
+
+====  =========================  ===========================================
+ext   Name                       Lane result
+====  =========================  ===========================================
+0     word                       bits 31..0 unchanged
+1     signed byte                bits 7..0 sign-extended
+2     unsigned byte              bits 7..0 zero-extended
+3     signed half-word           bits 15..0 sign-extended
+4     unsigned half-word         bits 15..0 zero-extended
+5, 6  reserved                   unchanged, as a word
+7     configuration (fill only)  on scratchpad and hit: unchanged, as a word
+====  =========================  ===========================================
+
+The bank of a fragment is b = {warp[1:0], reg[0]}. Sub-core s owns banks 2s
+and 2s+1, and slice b owns bank b. The bank address is {warp[5:2], reg[7:1],
+half}, 12 bits. The register key of the completion tracker is the bank address
+without its half bit, 11 bits.
+
+Interface rule 1 (halves). Each half of a destination register arrives in
+exactly one fragment, with all its active lanes merged. A half without active
+lanes is still sent, with mask 0. It is written to the bank with mask 0 and
+counts as written.
+
+Interface rule 2 (outstanding registers). The sub-core schedulers never have
+more than ``TRACKER_ENTRIES`` registers outstanding on one bank. A register is
+outstanding from the first of its halves entering the block until its release.
+
+Interface rule 3 (ordering). A scheduler never has an ALU result and a load
+outstanding to the same bank address. The order of their bank writes is free.
+
+3 Configuration
+===============
+
+A fragment with ext = 7 on the fill stream is a configuration packet. It is
+consumed by the router, takes no credit, never reaches a slice and writes no
+bank. Its fields are listed below; a set mask bit selects each field that is
+written, and fields with a clear mask bit keep their value.
+
+===========  =====================  ==================  ===============
+Mask bit     Lane and bits          Field               Reset value
+===========  =====================  ==================  ===============
+i (0 to 7)   lane i, bits 6..0      high-water mark of  48
+                                    slice i
+8            lane 8, bits 3..0      aging limit         8
+9 to 15      lanes 9 to 15          ignored             none
+===========  =====================  ==================  ===============
+
+A mark is legal from 1 to 64. The router clamps a written value of 0 to 1 and
+a value from 65 to 127 to 64. An aging limit of 0 acts as 1. The packet is
+consumed at the edge at which it leaves the head of the fill stream's skid
+buffer (edge P). The new values are in the router's configuration registers
+from edge P, and a slice's hold register uses its new mark from edge P+1.
+Fragments of the scratchpad and hit streams may pass a configuration packet;
+the order between them is free.
+
+4 Slice
+=======
+
+4.1 Units
+---------
+
+The slice units are listed below, in data-flow order.
+
+=====================  ======================================================
+Unit                   Function
+=====================  ======================================================
+Ingress register       captures ``in_*`` at the spine edge
+Extender               extends each lane by ext into the staging register
+Staging buffer         64-entry FIFO in eight data macros (macro m holds lanes
+                       2m and 2m+1) and one tag macro (mask, address)
+Drain and bypass       reads the head into free bank slots; bypasses the buffer
+                       when it is empty
+ALU pipeline           two registers from ``alu_*`` to the bank-write mux
+Bank write             priority mux (ALU, buffer read, bypass) and the
+                       bank-write register at the outer edge
+Occupancy and hold     buffer occupancy against the mark; ``hold_alu`` register
+Completion tracker     ``TRACKER_ENTRIES`` entries of key and two half flags;
+                       release register; sticky overflow flag
+MBIST engine           March C- on the nine macros in parallel, one fail flag
+                       a macro
+=====================  ======================================================
+
+4.2 Pipeline
+------------
+
+A load fragment that finds its slice idle is on the bank port five cycles after
+it is on the top's input. The registers that it passes are listed below, with
+the edge that loads each; edge 1 is the edge at which the top accepts it.
+
+====  ====================  ================================================
+Edge  Register              Work in the cycle before the edge
+====  ====================  ================================================
+1     ingress skid (top)    input port to register
+2     launch (top)          arbitration over the three heads
+3     slice ingress         spine run and drop mux
+4     staging               extension
+5     bank write            bypass through the bank-write mux
+====  ====================  ================================================
+
+An ALU result sampled at edge 1 is in the first ALU register from edge 1, in
+the second from edge 2, and in the bank-write register from edge 3. It always
+takes the bank port. In a cycle in which the first ALU register is empty, the
+drain may issue a buffer read. The macros capture the read address at the next
+edge, and the bank-write register takes the read data at the edge after that.
+A bank-write slot is therefore known to be free two cycles ahead.
+
+The bank-write register loads, in priority order:
+
+1. the second ALU register, if valid;
+2. the read data of a buffer read issued two edges before;
+3. the staging register by bypass, if the bypass condition holds.
+
+The bypass condition is: staging valid, second ALU register empty, buffer
+empty, and no read issued in the previous cycle. Otherwise a valid staging
+entry is written into the buffer at the tail. Buffer order is first in, first
+out, and a bypass never overtakes a buffered fragment.
+
+A buffer write at edge t makes the entry readable by a read issued in the cycle
+after t. A read and a write never address one word at one edge.
+
+4.3 Occupancy and hold
+----------------------
+
+Occupancy is the number of buffer entries written and not yet read. It is
+updated at the edge of each write (+1) and each read issue (-1). The head-wait
+counter counts cycles in which the buffer holds an entry and no read is issued;
+it clears on a read issue or an empty buffer and saturates at 63.
+
+The hold register is loaded at every edge with
+
+    hold = in reset, or mbist_hold, or occupancy >= mark, or head-wait >= 32
+
+from the registered occupancy, mark and counter. ``hold_alu`` is the hold
+register's output with no logic after it, so the hold rises in the cycle after
+occupancy reaches the mark. The head-wait term bounds how long a buffered load
+can wait behind ALU results below the mark: after 32 cycles without a read,
+the hold stays high until the head is read. While ``hold_alu`` is high the
+scheduler stops issuing ALU results; results already issued are still written.
+
+4.4 Credits
+-----------
+
+A slice returns one credit on ``in_credit`` (a one-cycle pulse from a register)
+for each fragment that leaves its buffer by a read issue or bypasses it. The
+router holds 64 credits a slice and launches a fragment to a slice only while
+it holds a credit for it, so the buffer never overflows and the slice never
+stalls its ingress.
+
+4.5 Completion tracker
+----------------------
+
+Every load bank write (buffer read or bypass, not an ALU result) is presented to
+the tracker one stage after the bank-write register, with its key and half. In
+one cycle the tracker looks the key up among its valid entries and updates them:
+
+=======================  ===================================================
+Case                     Action
+=======================  ===================================================
+Key found, other half    release the register, free the entry
+set
+Key found, same half     no change (a half sent twice breaks rule 1)
+set
+Key not found, entry     allocate the lowest free entry with this half set
+free
+Key not found, no entry  set the sticky overflow flag; no release is issued
+free                     for this register; the data is written as usual
+=======================  ===================================================
+
+The update is complete in one cycle, so the two halves of one register in
+consecutive cycles are both seen. The release register (``rel_valid``,
+``rel_warp``, ``rel_reg``) is loaded at the edge after the bank-write register
+that completed the register; the top's release register adds one more cycle. A
+release therefore appears on the top's ``rel_*`` ports two cycles after the
+completing write appears on ``bank_*``. A full tracker never stalls the drain.
+The overflow flag is cleared only by the core reset.
+
+4.6 Tracker size
+----------------
+
+``TRACKER_ENTRIES`` is a parameter of ``wb_slice`` from 32 to 96, 64 planned.
+It is set after the first synthesis so that eight slices and the top come
+nearest 194,000 placed cells. The chosen value and its figures are recorded in
+the run records; its value in the RTL is the one in force.
+
+4.7 MBIST engine
+----------------
+
+While ``mbist_en`` is high, the engine owns the read and write ports of all
+nine macros. A pulse on ``mbist_start`` runs March C- on all nine macros at
+once, with data backgrounds of all zeros and all ones:
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+Each read is compared with its expected word when its data is out, and a
+mismatch sets that macro's sticky fail flag. ``mbist_done`` rises when the last
+compare is done and stays high with ``mbist_fail[8:0]`` until ``mbist_en``
+falls. A new start clears the flags. The run takes 640 cycles of operations and a few of pipeline. The
+buffer's pointers are not touched, so the buffer must be empty at the start;
+MBIST control ensures this.
+
+5 Top
+=====
+
+5.1 Router
+----------
+
+Each stream enters a two-entry skid buffer whose ready is a register. The bank
+of the head is decoded from warp[1:0] and reg[0]. One arbiter a slice chooses
+among the heads that target it, and the winner is registered into that
+stream's launch register with a one-hot slice grant. Each stream has one spine
+bus, so at most three fragments are launched in one cycle, to three different
+slices. At each slice column a 3:1 drop mux selects the bus that its grant
+names onto the slice's ``in_*`` pins.
+
+The arbitration rule is:
+
+1. A head takes part only if its slice has a credit and MBIST is not
+   quiescing the router.
+2. Each head has an age, the cycles it has waited at the head of its skid
+   buffer, saturating at 15. A head is aged when its age is at least the aging
+   limit.
+3. Aged heads win over heads that are not aged. Among aged heads the larger age
+   wins.
+4. Remaining ties go to fill, then hit, then scratchpad.
+
+A configuration packet at the fill head is consumed without arbitration.
+
+5.2 Release and hold
+--------------------
+
+The release registers stand in the east column, one set a bank. ``hold_alu[b]``
+is wired straight from slice b's hold register to its port.
+
+5.3 Reset
+---------
+
+``rst_n`` resets the ``clk`` domain. It passes a two-stage synchronizer and a
+two-stage pipeline in ``wb_reset_sync`` and then one local register in each
+unit (router, MBIST control, release registers, each slice). Every ``clk``
+register but the MBIST result registers and the synchronizers resets
+synchronously from its unit's local register. Let E be the first ``clk`` edge
+that samples ``rst_n`` low, and R the first that samples it high again. The
+cycle counts are listed below.
+
+=======================================  ===================================
+Event                                    Edge
+=======================================  ===================================
+transfers may still be accepted; they    E to E+4
+are discarded by the reset
+logic in reset: every ``ret_*_ready``    from E+5 until R+5
+low, ``hold_alu`` high, no bank write,
+release or credit, ALU inputs ignored
+first ALU result sampled                 R+5
+``ret_*_ready`` first high               after R+5
+first fragment accepted                  R+6
+=======================================  ===================================
+
+``rst_n`` must stay low for at least 6 cycles. The core reset leaves the TAP,
+its instruction, the MBIST status register and the MBIST results untouched. A
+run in progress is abandoned (section 5.5).
+
+``trst_n`` resets the TAP controller, its instruction register and every
+``tck`` register asynchronously, with ``tck`` stopped or running. It does not
+touch the ``clk`` domain, and functional traffic goes on. While ``test_mode``
+is high, ``trst_n`` is held inactive inside the block.
+
+5.4 TAP
+-------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The
+block has no pads and therefore no boundary-scan register; EXTEST and
+SAMPLE/PRELOAD are not implemented. TDO changes on the falling edge of
+``tck``. The instructions are listed below.
+
+=========  ===============  ====  ==========================================
+Code       Name             DR    Function
+=========  ===============  ====  ==========================================
+0001       IDCODE           32    0x04E57001 (reset instruction)
+1000       MBIST_START      1     Update-DR with 1 requests a run
+1001       MBIST_STATUS     73    Capture-DR loads the status register
+1010       OVERFLOW         8     Capture-DR loads the overflow flags
+1111       BYPASS           1
+others     BYPASS           1
+=========  ===============  ====  ==========================================
+
+The IDCODE's manufacturer field (bits 11 to 1) is 0 as a placeholder for chip
+integration. The status register holds done in bit 0 and the fail flag of
+slice s, macro m in bit 1 + 9s + m (macros 0 to 7 hold data, 8 the tags). Its
+bits shift out least significant first.
+
+5.5 MBIST control
+-----------------
+
+An Update-DR of MBIST_START with 1 clears the status register and sets a start
+request. If the synchronized done from the previous run is still high, the
+request waits until the ``tck`` side has seen done low, so a run's done is
+never missed with ``tck`` stopped or slow. The request is synchronized into
+``clk``, where MBIST control:
+
+1. quiesces the router, which stops launching, and raises ``mbist_hold`` to
+   every slice so that their buffers drain behind ALU results;
+2. waits until every slice's credits are back to 64;
+3. raises ``mbist_en``, pulses ``mbist_start`` and waits for every slice's
+   ``mbist_done``;
+4. loads the 72 fail flags into result registers that ``rst_n`` does not reset
+   and that load only at the end of a run, raises done, and drops
+   ``mbist_en``, ``mbist_hold`` and the quiesce. Functional traffic resumes with
+   empty buffers.
+
+Done stays high while the request is high. When the ``tck`` side sees the
+synchronized done rise, it copies done and the 72 results into the status
+register and clears the request; done then falls. A core reset during a run
+abandons it; if the request is still high after the reset, the run starts
+again, and the status register receives the results of a finished run only.
+A core reset between done and the ``tck`` side's copy gives either the true
+result or a later one, never cleared flags. ``trst_n`` clears the request and
+the status register.
+
+The overflow flags of the eight slices reach the ``tck`` domain through
+two-stage synchronizers.
+
+6 Throughput
+============
+
+With destinations spread evenly over the banks, three full streams and ALU
+results on half of each bank's cycles, the block must sustain at least 2.4
+fragments a cycle. Each slice then receives about 0.3 fragments a cycle and can
+drain up to 0.5. The loss comes from head-of-line blocking in the router: a
+head that loses arbitration holds its stream. The testbench's throughput run
+measures the figure and prints it as ``FIGURE fragments_per_cycle``.
+
+7 Clocks and modes
+==================
+
+The clocks are listed below. Uncertainty is 30 ps for setup and 8 ps for hold,
+with 5% derates early and late on cells and nets.
+
+=======  ======  =====================  ===================================
+Clock    Port    Period                 Notes
+=======  ======  =====================  ===================================
+clk      clk     1.0 ns (10 ns shift)   core clock
+tck      tck     20 ns                  asynchronous to clk
+=======  ======  =====================  ===================================
+
+While ``test_mode`` is high, a test clock mux clocks the ``tck`` domain from
+``clk``. Crossings between ``clk`` and ``tck`` use two-stage synchronizers, or
+carry data that a synchronized flag qualifies.
+
+The modes are listed below. The slice has the first four.
+
+=========  ======  ========================================  ==================
+Mode       clk     Case analysis                             Times
+=========  ======  ========================================  ==================
+func       1.0 ns  test_mode 0, scan_en 0, mbist_en 0        mission paths
+mbist      1.0 ns  test_mode 0, scan_en 0, mbist_en 1        engines, macros
+shift      10 ns   test_mode 1, scan_en 1                    chains, shift hold
+capture    1.0 ns  test_mode 1, scan_en 0                    at-speed capture
+tap        1.0 ns  test_mode 0, scan_en 0, mbist_en 0        tck domain, TAP
+=========  ======  ========================================  ==================
+
+8 Port budgets
+==============
+
+8.1 Top
+-------
+
+The top's budgets, from the requirements, are listed below. Every input is
+driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
+
+========================  ======  ====================================
+Ports                     Edge    Budget
+========================  ======  ====================================
+``ret_*`` (with ready)    west    450 ps input, 450 ps output
+``alu_*``                 N, S    500 ps input
+``bank_*``                N, S    400 ps output
+``rel_*``, ``hold_alu``   east    550 ps output
+``tms``, ``tdi``, ``tdo`` east    5 ns input and output (``tck``)
+``scan_*``                W, E    30% of the period
+========================  ======  ====================================
+
+8.2 Slice
+---------
+
+The slice's budgets are derived from the top's floorplan for its worst copy.
+A repeated wire on M4 or M6 is taken as 0.75 ps a micrometre at SS, and a port
+buffer as 25 ps. The budgets are listed below, as delays outside the slice.
+
+=================  ======  =======  ===========================================
+Ports              Dir     Delay    Derivation
+=================  ======  =======  ===========================================
+``in_*``           in      600 ps   launch clock-to-output 60, spine to the east
+                                    column's far lane 570 um (430), drop mux 40,
+                                    margin 70
+``alu_*``          in      550 ps   top budget 500, port buffer 25, strip 25
+``bank_*``         out     450 ps   top budget 400, port buffer 25, strip 25
+``rel_*``          out     600 ps   west column to the east release registers,
+                                    about 480 um (360), setup and margin 240
+``in_credit``      out     600 ps   east column to the west head, as above
+``hold_alu``       out     880 ps   top budget 550, west column to the east
+                                    port, about 430 um (330); the hold register
+                                    keeps 90 ps for clock-to-output and its pin
+``cfg_hwm``        in      600 ps   router register to the east column
+``mbist_*``        in/out  600 ps   east column to the west column
+``rst_n``          in      500 ps   reset pipeline at the spine centre
+``scan_*``         in/out  30%      as at the top
+=================  ======  =======  ===========================================
+
+The clock latency of the slice is taken into the top's tree, so these delays
+count from the mean clock arrival at the slice's registers.
+
+9 Floorplan
+===========
+
+9.1 Top
+-------
+
+The die holds two rows of four slices about a central spine, with the router's
+west head and the east column at its ends. The north row holds slices 0 to 3
+from west to east; the south row holds 4 to 7, mirrored about the x axis (MX),
+so that lane order runs west to east in both rows. The first dimensions are
+listed below; section 11 gives those in force.
+
+=========================  =================  ===============================
+Item                       Size               Reason
+=========================  =================  ===============================
+Slice                      about 135 x 67.5   2:1 at 56% starting utilization
+Spine                      76 um              about 2,300 east-west nets
+West head                  30 um              skid, launch, 1,790 pins
+East column                12 um              release, TAP, MBIST control
+Channels between slices    4 um               at most 10 um
+Port strips                2.7 um             one buffer a bank or ALU port
+=========================  =================  ===============================
+
+Return streams, ``scan_in``, ``scan_en``, ``test_mode``, ``clk`` and ``rst_n``
+are on the west edge. Releases, ``hold_alu``, the TAP and ``scan_out`` are on
+the east edge. ALU and bank ports of slices 0 to 3 are on the north edge and
+of slices 4 to 7 on the south edge, each over its slice in lane order. Slices
+route on M1 to M6 and the top on M1 to M7; M8 and M9 carry power only. The
+``hold_alu`` nets are routed on M4 and M6 with strong repeaters.
+
+9.2 Slice
+---------
+
+In the north copy, the nine macros stand in one row across the middle, 28 um
+tall, with the tag macro in the centre and data macro m under lanes 2m and
+2m+1. Their pins are on their 28 um west edge, read data at its lower end, so
+they stand in facing pairs turned MX and R180 around pin channels of about
+10 um; the read data faces the bank-write band (north) and the write data the
+staging band (south). The north band holds the ALU pipeline and the
+bank-write register next to the bank and ALU pins on the outer (north) edge.
+The south band holds the ingress and staging registers, the tracker, the drain
+control and the MBIST engine next to the spine edge, which carries ``in_*``,
+``in_credit``, ``rel_*``, ``hold_alu``, ``cfg_hwm``, ``mbist_*``, ``rst_n``
+and the scan ports. Channel rows get well taps by script or stay free of cells.
+
+10 Power grid
+=============
+
+Bumps lie in one array at 50 um pitch over the die, VDD and VSS in a
+checkerboard, so each rail's bumps are 70.7 um apart diagonally. Each slice has
+M1 and M2 rails and M5 and M6 straps; its M5 straps cross the macros' M4
+supply pins. The top carries M7 straps onto the slices' M6, and an M8 and M9
+mesh to the bumps. Static IR drop must stay within 3% per rail at 1.25 times
+the heaviest workload's power, which is 2.4% at that power, shared as 0.6% in
+the slice and 1.8% in the top. Each macro counts as 1.2 mW at 1 GHz, an
+estimate, so the macro power on the die is 86.4 mW (10.8 mW a slice). The
+kit's macro view carries placeholder power tables, so the flow and sign-off
+read a run-time copy of it without power groups.
+
+11 Sizes
+========
+
+The planned cell counts are 22,000 a slice with 64 tracker entries and about
+28,000 for the top's own logic. The first synthesis and the tracker sizing are
+recorded in the run records, and this section takes their figures once the
+design is placed.
+
+12 Scan
+=======
+
+Every flip-flop is on a scan chain: 16 chains in each slice and 8 in the top,
+136 in all, each within 2% of one length. Every slice chain starts with a
+segment of the same length in the west head, crosses into its slice through a
+lockup latch, and leaves on the east edge. Clock gates take ``scan_en`` on
+their test enable. The ``tck`` registers with an asynchronous reset are
+scanned through a mux ahead of D, in the RTL, as one segment from the TAP's
+scan input to its scan output.

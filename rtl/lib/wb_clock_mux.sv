@@ -1,0 +1,15 @@
+// ----------------------------------------------------------------------------
+// wb_clock_mux.sv    static test clock select
+// ----------------------------------------------------------------------------
+// The select is test_mode, which is static in every mode, so no glitch-free
+// switch is needed.
+module wb_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  assign clk_out = select_test ? test_clk : func_clk;
+
+endmodule
