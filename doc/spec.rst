@@ -403,6 +403,12 @@ clk      clk     1.0 ns (10 ns shift)   core clock
 tck      tck     20 ns                  asynchronous to clk
 =======  ======  =====================  ===================================
 
+The macro has a typical timing view only, and 0.63 V at SS slows it by far
+more than the usual 10% derate. Its slow and fast views for timing are
+therefore the typical view with delays and checks scaled by the SS-to-TT and
+FF-to-TT ratios measured on the kit's standard cells, and the 10% derate is
+kept on top.
+
 While ``test_mode`` is high, a test clock mux clocks the ``tck`` domain from
 ``clk``. Crossings between ``clk`` and ``tck`` use two-stage synchronizers, or
 carry data that a synchronized flag qualifies.
@@ -428,16 +434,16 @@ tap        1.0 ns  test_mode 0, scan_en 0, mbist_en 0        tck domain, TAP
 The top's budgets, from the requirements, are listed below. Every input is
 driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
 
-========================  ======  ====================================
-Ports                     Edge    Budget
-========================  ======  ====================================
-``ret_*`` (with ready)    west    450 ps input, 450 ps output
-``alu_*``                 N, S    500 ps input
-``bank_*``                N, S    400 ps output
-``rel_*``, ``hold_alu``   east    550 ps output
-``tms``, ``tdi``, ``tdo`` east    5 ns input and output (``tck``)
-``scan_*``                W, E    30% of the period
-========================  ======  ====================================
+===========================  ======  ====================================
+Ports                        Edge    Budget
+===========================  ======  ====================================
+``ret_*`` (with ready)       west    450 ps input, 450 ps output
+``alu_*``                    N, S    500 ps input
+``bank_*``                   N, S    400 ps output
+``rel_*``, ``hold_alu``      east    550 ps output
+``tms``, ``tdi``, ``tdo``    east    5 ns input and output (``tck``)
+``scan_*``                   W, E    30% of the period
+===========================  ======  ====================================
 
 8.2 Slice
 ---------
