@@ -1,0 +1,150 @@
+# ----------------------------------------------------------------------------
+# setup.tcl    kit, design and constraint reading for layout steps
+# ----------------------------------------------------------------------------
+
+proc env_value {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "setup.tcl: $name is not set"
+    }
+    return $default
+}
+
+set block_name  [env_value FLOW_BLOCK]
+set build_dir   [env_value FLOW_BUILD]
+set flow_sdc    [env_value FLOW_SDC]
+set flow_corner [env_value FLOW_CORNER SS]
+
+source [env_value FLOW_SETTINGS]
+
+# Hooks of the layout tool, sourced only where they exist
+set hook_file [env_value PNR_HOOKS none]
+if {[file exists $hook_file]} {
+    source $hook_file
+}
+
+proc run_hook {name} {
+    if {[info procs hook_$name] ne ""} {
+        hook_$name
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+
+proc read_kit {corner} {
+    read_lef [env_value KIT_TECH_LEF]
+    foreach lef [concat [env_value KIT_CELL_LEFS] [env_value MACRO_LEFS]] {
+        read_lef $lef
+    }
+    foreach lib [concat [env_value KIT_LIBS_$corner] [env_value MACRO_LIBS_$corner]] {
+        read_liberty $lib
+    }
+}
+
+# Wire values for estimates
+# Signals take the mid-stack layers that carry the long data wires, and the
+# clock the upper pair, where its trunks will run.
+proc set_wire_values {} {
+    source [env_value KIT_RC]
+    set_wire_rc -signal -layers {M4 M5}
+    set_wire_rc -clock -layers {M6 M5}
+}
+
+proc read_constraints {{sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::flow_sdc
+    }
+    read_sdc $sdc
+    set_wire_values
+    set_dont_use [env_value KIT_DONT_USE]
+    run_hook after_constraints
+}
+
+proc load_stage {stage {corner ""}} {
+    if {$corner eq ""} {
+        set corner $::flow_corner
+    }
+    read_kit $corner
+    read_db $::build_dir/$stage.odb
+    read_constraints
+}
+
+# ----------------------------------------------------------------------------
+# Saving
+# ----------------------------------------------------------------------------
+
+proc save_stage {stage args} {
+    write_db $::build_dir/$stage.odb
+    if {"def" in $args} {
+        write_def $::build_dir/$stage.def
+    }
+    if {"verilog" in $args} {
+        write_verilog -remove_cells [list [env_value KIT_TAP_CELL]] $::build_dir/$stage.v
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+# Instances whose master is a block (macros), by master name
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Standard-cell and macro area of the netlist in um2
+proc netlist_area {} {
+    set cells 0.0
+    set blocks 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set blocks [expr {$blocks + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $blocks]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_stage {stage} {
+    set file $::build_dir/$stage.rpt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    set tns [total_negative_slack -max]
+    puts [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+        $stage $setup $tns $hold]
+    return [list $setup $tns $hold]
+}

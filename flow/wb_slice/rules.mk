@@ -1,0 +1,150 @@
+# ----------------------------------------------------------------------------
+# rules.mk    make targets of the slice wb_slice
+# ----------------------------------------------------------------------------
+
+SLICE          := wb_slice
+SLICE_BUILD    := build/$(SLICE)
+SLICE_DESIGN   := designs/$(SLICE).json
+SLICE_SDC_DIR  := constraints/$(SLICE)
+SLICE_FLOW     := flow/$(SLICE)
+
+# Sources: the design JSON's list, else the RTL folders
+ifneq ($(wildcard $(SLICE_DESIGN)),)
+SLICE_RTL := $(shell python3 scripts/design_files.py $(SLICE_DESIGN))
+else
+SLICE_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv)
+endif
+SLICE_PARAMS ?=
+
+SLICE_SDC_FILES := $(wildcard $(SLICE_SDC_DIR)/*.sdc)
+SLICE_FLOW_SDC  := $(SLICE_SDC_DIR)/flow.sdc
+SLICE_LIB_TCL   := $(wildcard flow/lib/*.tcl)
+
+# Settings of every layout step of the slice
+$(SLICE_BUILD)/%: export FLOW_BLOCK    := $(SLICE)
+$(SLICE_BUILD)/%: export FLOW_BUILD    := $(SLICE_BUILD)
+$(SLICE_BUILD)/%: export FLOW_SDC      := $(SLICE_FLOW_SDC)
+$(SLICE_BUILD)/%: export FLOW_NETLIST  := $(SLICE_BUILD)/1_synth.v
+$(SLICE_BUILD)/%: export FLOW_SETTINGS := $(SLICE_FLOW)/setup.tcl
+
+$(SLICE_BUILD):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/1_synth.key: FORCE $(MACRO_VIEWS) | $(SLICE_BUILD)
+	@scripts/stage_key.sh $@ $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl \
+	  $(call macro_lib,SS) '$(call kit_libs,SS)' '$(KIT_DONT_USE_SYNTH)' 'params $(SLICE_PARAMS)'
+
+$(SLICE_BUILD)/1_synth.v: SYNTH_TOP        = $(SLICE)
+$(SLICE_BUILD)/1_synth.v: SYNTH_FILES      = $(SLICE_RTL)
+$(SLICE_BUILD)/1_synth.v: SYNTH_PARAMS     = $(SLICE_PARAMS)
+$(SLICE_BUILD)/1_synth.v: SYNTH_LIBS       = $(call kit_libs,SS) $(call macro_lib,SS)
+$(SLICE_BUILD)/1_synth.v: SYNTH_SDC        = $(SLICE_FLOW_SDC)
+$(SLICE_BUILD)/1_synth.v: SYNTH_SDC_DIR    = /opt/signoff
+$(SLICE_BUILD)/1_synth.v: SYNTH_DONT_USE   = $(KIT_DONT_USE_SYNTH)
+$(SLICE_BUILD)/1_synth.v: SYNTH_PORT_BUFFERS = no
+$(SLICE_BUILD)/1_synth.v: SYNTH_NETLIST    = $(SLICE_BUILD)/1_synth.v
+$(SLICE_BUILD)/1_synth.v: SYNTH_STAGES     = $(SLICE_BUILD)/1_synth_stages
+$(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.key
+	rm -rf $(SYNTH_STAGES)
+	$(call synthesize,$(SLICE_BUILD)/1_synth.log)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each key holds the content of the stage's inputs: the netlist for the
+# floorplan, the key of the stage before for the others.
+
+SLICE_COMMON := $(SLICE_LIB_TCL) $(SLICE_FLOW)/setup.tcl $(SLICE_SDC_FILES) tools/tools.mk \
+  $(wildcard $(PNR_HOOKS)) flow/lib/asap7.mk
+
+$(SLICE_BUILD)/2_floorplan.key: $(SLICE_BUILD)/1_synth.v FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/3_pdn.key: $(SLICE_BUILD)/2_floorplan.key FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/4_global.key: $(SLICE_BUILD)/3_pdn.key FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/global.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/5_place.key: $(SLICE_BUILD)/4_global.key FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/place.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.key
+	$(call pnr,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_BUILD)/2_floorplan.log)
+
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/3_pdn.key $(SLICE_BUILD)/2_floorplan.odb
+	$(call pnr,$(SLICE_FLOW)/pdn.tcl,$(SLICE_BUILD)/3_pdn.log)
+
+$(SLICE_BUILD)/4_global.odb $(SLICE_BUILD)/4_global.def $(SLICE_BUILD)/4_global.v &: \
+  $(SLICE_BUILD)/4_global.key $(SLICE_BUILD)/3_pdn.odb
+	$(call pnr_checked,$(SLICE_FLOW)/global.tcl,$(SLICE_BUILD)/4_global.log)
+
+$(SLICE_BUILD)/5_place.odb $(SLICE_BUILD)/5_place.def $(SLICE_BUILD)/5_place.v &: \
+  $(SLICE_BUILD)/5_place.key $(SLICE_BUILD)/4_global.odb
+	$(call pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/5_place.log)
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# Each corner's timing model is written in a session of its own, from an SDC
+# without input drivers.
+
+SLICE_VIEWS := $(SLICE_BUILD)/views/$(SLICE).lef \
+  $(foreach corner,ss tt ff,$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
+
+$(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/5_place.odb flow/lib/views.tcl $(SLICE_SDC_DIR)/views.sdc
+	mkdir -p $(@D)
+	FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_VIEW_SDC=$(SLICE_SDC_DIR)/views.sdc \
+	  FLOW_DB=$< FLOW_VIEW=$@ $(call pnr,flow/lib/views.tcl,$(@:.lib=.log))
+
+$(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/5_place.odb flow/lib/abstract.tcl
+	mkdir -p $(@D)
+	FLOW_DB=$< FLOW_VIEW=$@ $(call pnr,flow/lib/abstract.tcl,$(@:.lef=_lef.log))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/5_place.equiv.v: $(SLICE_BUILD)/5_place.v scripts/drop_ports.py
+	python3 scripts/drop_ports.py $< $@ scan_out
+
+$(SLICE_BUILD)/4_global.equiv.v: $(SLICE_BUILD)/4_global.v scripts/drop_ports.py
+	python3 scripts/drop_ports.py $< $@ scan_out
+
+# $(call slice_equiv,STAGE)
+slice_equiv = $(call equivalence,$(SLICE_BUILD)/equiv_$(1),$(SLICE),$(SLICE_RTL),$(SLICE_PARAMS),\
+  $(SLICE_BUILD)/$(1).equiv.v,$(call kit_libs,SS) $(call macro_lib,SS),$(SLICE_BUILD)/1_synth_stages,\
+  scan_out,scan_en=0)
+
+.PHONY: synth-slice floorplan-slice place-slice views-slice early-slice equiv-slice check-slice \
+  ci-slice ci-slice-equiv ci-slice-check
+
+synth-slice: $(SLICE_BUILD)/1_synth.v
+floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
+place-slice: $(SLICE_BUILD)/5_place.odb
+views-slice: $(SLICE_VIEWS)
+
+early-slice: $(SLICE_BUILD)/5_place.def
+	signoff run signoff/$(SLICE).toml --early $<
+
+equiv-slice: $(SLICE_BUILD)/5_place.equiv.v
+	mkdir -p $(SLICE_BUILD)/equiv_5_place
+	$(call slice_equiv,5_place)
+
+check-slice: $(SLICE_BUILD)/5_place.def
+	python3 scripts/check_floorplan.py --def $< --settings $(SLICE_FLOW)/setup.tcl
+
+# CI: through global placement with the stage's own checks, then
+# equivalence of that netlist, then the floorplan and early sign-off checks
+ci: ci-slice
+ci-slice: ci-slice-check
+ci-slice-equiv: $(SLICE_BUILD)/4_global.equiv.v
+	mkdir -p $(SLICE_BUILD)/equiv_4_global
+	$(call slice_equiv,4_global)
+ci-slice-check: ci-slice-equiv
+	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/4_global.def --settings $(SLICE_FLOW)/setup.tcl --stage global
+	signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/4_global.def

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# setup.tcl    layout settings of wb_slice, by stage
+# ----------------------------------------------------------------------------
+# Plain 'set NAME VALUE' lines, which scripts/check_floorplan.py reads too.
+# Lengths in um.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline: cells and macros of the synthesized netlist over the core
+set floorplan_utilization   0.56
+set floorplan_aspect        2.0
+set floorplan_core_margin   1.08
+
+# Macro row across the middle
+set macro_master            fakeregfile_64x64
+set macro_data_pattern      {u_buffer[./]u_sram_d([0-7])[./]u_macro}
+set macro_tag_pattern       {u_buffer[./]u_sram_tag[./]u_macro}
+set macro_pin_channel       10.0
+set macro_back_gap          0.0
+set macro_west_orient       R180
+set macro_east_orient       MX
+set macro_tag_orient        MX
+set macro_row_halo          0.54
+set macro_side_halo         0.5
+
+# Lanes run west to east, 32 bits each
+set lane_count              16
+set lane_bits               32
+
+# Pins: vertical layer on the north and south edges
+set pin_layer               M5
+set pin_corner_keepout      1.0
+
+# Well taps: each cell within 20 um of one in its row, against the 30 um rule
+set tap_distance            40.0
+set tap_row_min_width       14.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains             16
+set scan_enable_port        scan_en
+set scan_in_port            scan_in
+set scan_out_port           scan_out
+set scan_out_buffer         BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M1 and M2 rails follow the cell rows. M5 straps run north-south across the
+# macros' M4 supply pins, close enough that every 8.36 um macro gets a full
+# VDD and VSS pair; M6 straps run east-west and become the block's pins.
+set pdn_rail_width          0.018
+set pdn_m5_width            0.12
+set pdn_m5_pitch            4.32
+set pdn_m5_offset           0.3
+set pdn_m6_width            0.288
+set pdn_m6_pitch            5.4
+set pdn_m6_offset           0.5
+set pdn_pin_layer           M6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_bottom_layer      M2
+set route_top_layer         M6
+set route_clock_bottom      M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density_margin    0.10
+set place_seed              1
+set slvt_max_share          0.32

@@ -1,0 +1,10 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# design_files.py    print the RTL file list of a design JSON
+# ----------------------------------------------------------------------------
+import json
+import sys
+
+with open(sys.argv[1]) as handle:
+    design = json.load(handle)
+print(" ".join(design["files"]))
