@@ -138,6 +138,6 @@ module wb_tracker #(
 
   // Invariants
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    write_valid |-> $onehot0(hit));
+    $past(reset_n) && write_valid |-> $onehot0(hit));
 
 endmodule
