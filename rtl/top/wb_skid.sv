@@ -1,0 +1,92 @@
+// ----------------------------------------------------------------------------
+// wb_skid.sv    two-entry return-stream skid buffer
+// ----------------------------------------------------------------------------
+module wb_skid #(
+  parameter int WIDTH = 546
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             reset_ahead_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_fragment,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_fragment,
+  input  logic             head_pop
+);
+
+  logic [WIDTH-1:0] entry_0;
+  logic [WIDTH-1:0] entry_1;
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_valid_next;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic             ready_q;
+  logic             push;
+  logic             load_0;
+  logic             load_1;
+  logic             entry_clk_0;
+  logic             entry_clk_1;
+
+  // Entry clocks
+  // The free entry loads the port on every cycle in which ready is high,
+  // valid or not. Its gate enable then comes from registers alone, and the
+  // port reaches the entry's D pin with no logic in between.
+  assign load_0 = ready_q & ~write_pointer;
+  assign load_1 = ready_q & write_pointer;
+
+  wb_clock_gate u_gate_0 (
+    .clk         (clk),
+    .enable      (load_0),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk_0)
+  );
+
+  wb_clock_gate u_gate_1 (
+    .clk         (clk),
+    .enable      (load_1),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk_1)
+  );
+
+  // Entries
+  always_ff @(posedge entry_clk_0) begin
+    entry_0 <= in_fragment;
+  end
+
+  always_ff @(posedge entry_clk_1) begin
+    entry_1 <= in_fragment;
+  end
+
+  // Occupancy
+  assign push = in_valid & ready_q;
+
+  assign entry_valid_next[0] = (push & ~write_pointer) | (entry_valid[0] & ~(head_pop & ~read_pointer));
+  assign entry_valid_next[1] = (push & write_pointer) | (entry_valid[1] & ~(head_pop & read_pointer));
+
+  // Ready is dropped one edge ahead of the local reset, so that no transfer
+  // takes place at the edge at which the buffer is cleared.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid   <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      ready_q       <= 1'b0;
+    end else begin
+      entry_valid   <= entry_valid_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ head_pop;
+      ready_q       <= reset_ahead_n & ~&entry_valid_next;
+    end
+  end
+
+  assign in_ready = ready_q;
+
+  // Head
+  assign head_valid    = |entry_valid;
+  assign head_fragment = read_pointer ? entry_1 : entry_0;
+
+  pop_needs_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_pop |-> head_valid);
+
+endmodule
