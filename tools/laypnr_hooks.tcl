@@ -7,3 +7,9 @@
 proc hook_after_constraints {} {
     set_signoff_aim -placed
 }
+
+# At the end of a checked stage: the checks that decide the run's record
+# (laypnr --run-record, recipe pnr_checked)
+proc hook_end_checks {names} {
+    check_run $names
+}

@@ -54,9 +54,17 @@ link_design $top
 
 # Layout estimate
 # A block whose ports get no buffers in layout says so here, so that the
-# port paths are built for the pins as they stand.
+# port paths are built for the pins as they stand. Where port delays count
+# from the registers' mean clock arrival, the tree's depth must not count
+# against them, so the estimate takes the clock as arriving at once.
+set figures {}
+if {[setting SYNTH_PORT_CLOCK source] eq "registers"} {
+    lappend figures latency 0
+}
 if {[setting SYNTH_PORT_BUFFERS yes] eq "no"} {
-    set_layout_estimate -no_port_buffers
+    set_layout_estimate -no_port_buffers -figures $figures
+} elseif {[llength $figures]} {
+    set_layout_estimate -figures $figures
 }
 
 # Constraints
@@ -74,5 +82,6 @@ synthesize {*}$build_options
 report_results
 report_cell_usage > $reports/synth_cells.rpt
 report_checks -path_count 20 -group_path_count 5 > $reports/synth_paths.rpt
+report_estimate -path_count 4 > $reports/synth_estimate.rpt
 report_design_area
 write_netlist -noattr $netlist

@@ -24,7 +24,9 @@ EQUIV_CPUS    ?= 8-11
 # ----------------------------------------------------------------------------
 # $(call synthesize,LOG) with SYNTH_TOP, SYNTH_FILES, SYNTH_PARAMS, SYNTH_LIBS,
 # SYNTH_SDC, SYNTH_DONT_USE, SYNTH_BLACKBOXES, SYNTH_NETLIST and SYNTH_STAGES
-# set for the target.
+# set for the target. SYNTH_PORT_BUFFERS=no says that layout adds no port
+# buffers; SYNTH_PORT_CLOCK=registers that port delays count from the
+# registers' clock, not from the clock port.
 
 define synthesize
 env SYNTH_TOP='$(SYNTH_TOP)' \
@@ -36,6 +38,7 @@ env SYNTH_TOP='$(SYNTH_TOP)' \
     SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
     SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
     SYNTH_PORT_BUFFERS='$(SYNTH_PORT_BUFFERS)' \
+    SYNTH_PORT_CLOCK='$(SYNTH_PORT_CLOCK)' \
     SYNTH_NETLIST='$(SYNTH_NETLIST)' \
     SYNTH_STAGES='$(SYNTH_STAGES)' \
     SYNTH_THREADS='$(SYNTH_THREADS)' \
