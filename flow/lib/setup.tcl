@@ -18,6 +18,7 @@ set flow_sdc    [env_value FLOW_SDC]
 set flow_corner [env_value FLOW_CORNER SS]
 
 source [env_value FLOW_SETTINGS]
+source flow/lib/checks.tcl
 
 # Hooks of the layout tool, sourced only where they exist
 set hook_file [env_value PNR_HOOKS none]
@@ -25,9 +26,9 @@ if {[file exists $hook_file]} {
     source $hook_file
 }
 
-proc run_hook {name} {
+proc run_hook {name args} {
     if {[info procs hook_$name] ne ""} {
-        hook_$name
+        hook_$name {*}$args
     }
 }
 
@@ -54,11 +55,19 @@ proc set_wire_values {} {
     set_wire_rc -clock -layers {M6 M5}
 }
 
+# A name in the constraints that matches nothing stops the run
 proc read_constraints {{sdc ""}} {
     if {$sdc eq ""} {
         set sdc $::flow_sdc
     }
-    read_sdc $sdc
+    with_output_to_variable report {
+        read_sdc $sdc
+    }
+    puts -nonewline $report
+    set misses [regexp -all -line -inline {^.*\mnot found\M.*$} $report]
+    if {[llength $misses]} {
+        error "setup: [llength $misses] names in $sdc match nothing"
+    }
     set_wire_values
     set_dont_use [env_value KIT_DONT_USE]
     run_hook after_constraints
@@ -147,4 +156,25 @@ proc report_stage {stage} {
     puts [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
         $stage $setup $tns $hold]
     return [list $setup $tns $hold]
+}
+
+# Share of standard cells in the second threshold flavour (taps aside)
+proc report_vt_share {limit} {
+    set cells 0
+    set fast 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr fast
+        }
+    }
+    set share [expr {double($fast) / $cells}]
+    puts [format "cells %d, SLVT %d (%.1f%%, limit %.0f%%)" $cells $fast [expr {100 * $share}] [expr {100 * $limit}]]
+    if {$share > $limit} {
+        error "vt share: SLVT above its limit"
+    }
 }

@@ -62,6 +62,16 @@ set master      [$tag_macro getMaster]
 set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
 
+# Pin channels: as wide as the setting, or as the row leaves where the
+# outline is narrower (five channels and three gaps between backs)
+set macro_pin_channel [expr {min($macro_pin_channel_max, \
+    ($core_width - 9 * $macro_width - 3 * $macro_back_gap) / 5)}]
+if {$macro_pin_channel < $macro_pin_channel_min} {
+    error [format "floorplan: %.2f um pin channels are below the %.2f um least" \
+        $macro_pin_channel $macro_pin_channel_min]
+}
+puts [format "floorplan: pin channels %.3f um" $macro_pin_channel]
+
 # Blocks of the row from west to east. A data pair faces its pin channel,
 # and the tag macro has a channel of its own on its west side. Each block
 # wants its centre under its lanes: pair p under lanes 4p to 4p+3.
@@ -246,7 +256,7 @@ set_io_pin_constraint \
 set_io_pin_constraint -pin_names [port_names {rel_* hold_alu}] \
     -region bottom:[edge_span [expr {$core_x + $core_width - 2 * $lane_width}] [expr {$core_x + $core_width}]]
 
-place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance $pin_corner_keepout
+place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $pin_corner_keepout
 
 # ----------------------------------------------------------------------------
 # Scan flops

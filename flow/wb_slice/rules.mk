@@ -35,7 +35,7 @@ $(SLICE_BUILD):
 # ----------------------------------------------------------------------------
 
 $(SLICE_BUILD)/1_synth.key: FORCE $(MACRO_VIEWS) | $(SLICE_BUILD)
-	@scripts/stage_key.sh $@ $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl \
+	@scripts/stage_key.sh $@ $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl tools/tools.mk \
 	  $(call macro_lib,SS) '$(call kit_libs,SS)' '$(KIT_DONT_USE_SYNTH)' 'params $(SLICE_PARAMS)'
 
 $(SLICE_BUILD)/1_synth.v: SYNTH_TOP        = $(SLICE)
@@ -46,6 +46,7 @@ $(SLICE_BUILD)/1_synth.v: SYNTH_SDC        = $(SLICE_FLOW_SDC)
 $(SLICE_BUILD)/1_synth.v: SYNTH_SDC_DIR    = /opt/signoff
 $(SLICE_BUILD)/1_synth.v: SYNTH_DONT_USE   = $(KIT_DONT_USE_SYNTH)
 $(SLICE_BUILD)/1_synth.v: SYNTH_PORT_BUFFERS = no
+$(SLICE_BUILD)/1_synth.v: SYNTH_PORT_CLOCK = registers
 $(SLICE_BUILD)/1_synth.v: SYNTH_NETLIST    = $(SLICE_BUILD)/1_synth.v
 $(SLICE_BUILD)/1_synth.v: SYNTH_STAGES     = $(SLICE_BUILD)/1_synth_stages
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.key
@@ -72,6 +73,10 @@ $(SLICE_BUILD)/4_global.key: $(SLICE_BUILD)/3_pdn.key FORCE
 
 $(SLICE_BUILD)/5_place.key: $(SLICE_BUILD)/4_global.key FORCE
 	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/place.tcl $(SLICE_COMMON)
+
+# Placement runs on eight pinned threads
+$(SLICE_BUILD)/4_global.odb $(SLICE_BUILD)/5_place.odb: PNR_THREADS = 8
+$(SLICE_BUILD)/4_global.odb $(SLICE_BUILD)/5_place.odb: PNR_CPUS = 4-11
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.key
 	$(call pnr,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_BUILD)/2_floorplan.log)

@@ -17,7 +17,8 @@ set floorplan_core_margin   1.08
 set macro_master            fakeregfile_64x64
 set macro_data_pattern      {u_buffer[./]u_sram_d([0-7])[./]u_macro}
 set macro_tag_pattern       {u_buffer[./]u_sram_tag[./]u_macro}
-set macro_pin_channel       10.0
+set macro_pin_channel_max   10.0
+set macro_pin_channel_min   6.0
 set macro_back_gap          0.0
 set macro_west_orient       R180
 set macro_east_orient       MX
@@ -29,8 +30,8 @@ set macro_side_halo         0.5
 set lane_count              16
 set lane_bits               32
 
-# Pins: vertical layer on the north and south edges
-set pin_layer               M5
+# Pins: vertical layers on the north and south edges
+set pin_layers              {M3 M5}
 set pin_corner_keepout      1.0
 
 # Well taps: each cell within 20 um of one in its row, against the 30 um rule
