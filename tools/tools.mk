@@ -29,7 +29,8 @@ EQUIV_CPUS    ?= 8-11
 # registers' clock, not from the clock port.
 
 define synthesize
-env SYNTH_TOP='$(SYNTH_TOP)' \
+@echo "synthesis: $(SYNTH_TOP) -> $(SYNTH_NETLIST)"
+@env SYNTH_TOP='$(SYNTH_TOP)' \
     SYNTH_FILES='$(SYNTH_FILES)' \
     SYNTH_PARAMS='$(SYNTH_PARAMS)' \
     SYNTH_LIBS='$(SYNTH_LIBS)' \
@@ -49,22 +50,24 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# $(call pnr,SCRIPT,LOG) runs one flow script from the project's root. The
-# script reads its settings from the exported FLOW_* and KIT_* variables.
+# $(call pnr,SCRIPT,LOG[,THREADS,CPUS]) runs one flow script from the
+# project's root. The script reads its settings from the exported FLOW_* and
+# KIT_* variables.
 
 define pnr
-env PNR_HOOKS='$(PNR_HOOKS)' \
-    taskset -c $(PNR_CPUS) $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) $(1) >$(2) 2>&1 \
-  || { tail -30 $(2); exit 1; }
+@echo "layout: $(1) -> $(2)"
+@env PNR_HOOKS='$(PNR_HOOKS)' \
+    taskset -c $(or $(4),$(PNR_CPUS)) $(PNR_TOOL) -exit -no_splash -threads $(or $(3),$(PNR_THREADS)) \
+    $(1) >$(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-# $(call pnr_checked,SCRIPT,LOG) as pnr, and fails unless the checks that
-# the script names by check_run pass
+# $(call pnr_checked,SCRIPT,LOG[,THREADS,CPUS]) as pnr, and fails unless the
+# checks that the script hands to the end_checks hook pass
 define pnr_checked
-env PNR_HOOKS='$(PNR_HOOKS)' \
-    taskset -c $(PNR_CPUS) $(PNR_TOOL) --run-record $(2:.log=.record.json) -exit -no_splash \
-    -threads $(PNR_THREADS) $(1) >$(2) 2>&1 \
-  || { tail -30 $(2); exit 1; }
+@echo "layout: $(1) -> $(2), checked"
+@env PNR_HOOKS='$(PNR_HOOKS)' \
+    taskset -c $(or $(4),$(PNR_CPUS)) $(PNR_TOOL) --run-record $(2:.log=.record.json) -exit -no_splash \
+    -threads $(or $(3),$(PNR_THREADS)) $(1) >$(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
@@ -86,7 +89,8 @@ endef
 # CONSTANTS is a list of PORT=VALUE held during the proof.
 
 define equivalence
-set -e; \
+@echo "equivalence: $(5) against the RTL of $(2) in $(1)"
+@set -e; \
 work=$$(realpath $(1)); rm -rf $$work/in; mkdir -p $$work/in; \
 $(SYNTH_TOOL) ref --top $(2) $(foreach p,$(4),-G $(p)) $(foreach l,$(6),--lib $(l)) \
     $(foreach r,$(8),--remove-port $(r)) --findings $$work/in/ref.findings \
