@@ -75,8 +75,8 @@ $(SLICE_BUILD)/5_place.key: $(SLICE_BUILD)/4_global.key FORCE
 	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/place.tcl $(SLICE_COMMON)
 
 # Placement runs on eight pinned threads
-$(SLICE_BUILD)/4_global.odb $(SLICE_BUILD)/5_place.odb: PNR_THREADS = 8
-$(SLICE_BUILD)/4_global.odb $(SLICE_BUILD)/5_place.odb: PNR_CPUS = 4-11
+SLICE_PLACE_THREADS := 8
+SLICE_PLACE_CPUS    := 4-11
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.key
 	$(call pnr,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_BUILD)/2_floorplan.log)
@@ -86,11 +86,11 @@ $(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/3_pdn.key $(SLICE_BUILD)/2_floorplan.od
 
 $(SLICE_BUILD)/4_global.odb $(SLICE_BUILD)/4_global.def $(SLICE_BUILD)/4_global.v &: \
   $(SLICE_BUILD)/4_global.key $(SLICE_BUILD)/3_pdn.odb
-	$(call pnr_checked,$(SLICE_FLOW)/global.tcl,$(SLICE_BUILD)/4_global.log)
+	$(call pnr_checked,$(SLICE_FLOW)/global.tcl,$(SLICE_BUILD)/4_global.log,$(SLICE_PLACE_THREADS),$(SLICE_PLACE_CPUS))
 
 $(SLICE_BUILD)/5_place.odb $(SLICE_BUILD)/5_place.def $(SLICE_BUILD)/5_place.v &: \
   $(SLICE_BUILD)/5_place.key $(SLICE_BUILD)/4_global.odb
-	$(call pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/5_place.log)
+	$(call pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/5_place.log,$(SLICE_PLACE_THREADS),$(SLICE_PLACE_CPUS))
 
 # ----------------------------------------------------------------------------
 # Views for the top
@@ -101,14 +101,20 @@ $(SLICE_BUILD)/5_place.odb $(SLICE_BUILD)/5_place.def $(SLICE_BUILD)/5_place.v &
 SLICE_VIEWS := $(SLICE_BUILD)/views/$(SLICE).lef \
   $(foreach corner,ss tt ff,$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
 
+$(SLICE_BUILD)/views/%: export FLOW_DB = $(SLICE_BUILD)/5_place.odb
+$(SLICE_BUILD)/views/%: export FLOW_VIEW = $@
+$(SLICE_BUILD)/views/%: export FLOW_VIEW_SDC = $(SLICE_SDC_DIR)/views.sdc
+$(SLICE_BUILD)/views/$(SLICE)_ss.lib: export FLOW_CORNER = SS
+$(SLICE_BUILD)/views/$(SLICE)_tt.lib: export FLOW_CORNER = TT
+$(SLICE_BUILD)/views/$(SLICE)_ff.lib: export FLOW_CORNER = FF
+
 $(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/5_place.odb flow/lib/views.tcl $(SLICE_SDC_DIR)/views.sdc
 	mkdir -p $(@D)
-	FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_VIEW_SDC=$(SLICE_SDC_DIR)/views.sdc \
-	  FLOW_DB=$< FLOW_VIEW=$@ $(call pnr,flow/lib/views.tcl,$(@:.lib=.log))
+	$(call pnr,flow/lib/views.tcl,$(@:.lib=.log))
 
 $(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/5_place.odb flow/lib/abstract.tcl
 	mkdir -p $(@D)
-	FLOW_DB=$< FLOW_VIEW=$@ $(call pnr,flow/lib/abstract.tcl,$(@:.lef=_lef.log))
+	$(call pnr,flow/lib/abstract.tcl,$(@:.lef=_lef.log))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -141,7 +147,8 @@ equiv-slice: $(SLICE_BUILD)/5_place.equiv.v
 	$(call slice_equiv,5_place)
 
 check-slice: $(SLICE_BUILD)/5_place.def
-	python3 scripts/check_floorplan.py --def $< --settings $(SLICE_FLOW)/setup.tcl
+	python3 scripts/check_floorplan.py --def $< --settings $(SLICE_FLOW)/setup.tcl \
+	  --lef $(KIT_CELL_LEFS) $(MACRO_LEF)
 
 # CI: through global placement with the stage's own checks, then
 # equivalence of that netlist, then the floorplan and early sign-off checks
@@ -151,5 +158,6 @@ ci-slice-equiv: $(SLICE_BUILD)/4_global.equiv.v
 	mkdir -p $(SLICE_BUILD)/equiv_4_global
 	$(call slice_equiv,4_global)
 ci-slice-check: ci-slice-equiv
-	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/4_global.def --settings $(SLICE_FLOW)/setup.tcl --stage global
+	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/4_global.def --settings $(SLICE_FLOW)/setup.tcl \
+	  --lef $(KIT_CELL_LEFS) $(MACRO_LEF) --stage global
 	signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/4_global.def

@@ -79,3 +79,11 @@ set route_clock_bottom      M4
 set place_density_margin    0.10
 set place_seed              1
 set slvt_max_share          0.32
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Placed utilization above this leaves too little room for the clock tree
+# and the hold buffers at the macro inputs
+set check_utilization_max   0.70
