@@ -31,9 +31,12 @@ module wb_mbist_engine (
   logic       write_only;
   logic       read_only;
   logic       descending;
-  logic       read_expect;
   logic       word_done;
   logic       last_word;
+  logic       read_now;
+  logic       write_now;
+  logic       read_expect;
+  logic       read_last;
 
   logic       compare_valid;
   logic       compare_expect;
@@ -43,18 +46,33 @@ module wb_mbist_engine (
   // Operation decode
   // Elements 1 to 4 read a word in one cycle and write it in the next, so a
   // read and a write never meet on one word at one edge.
-  assign write_only  = element == WRITE_ZERO;
-  assign read_only   = element == READ_ZERO;
-  assign descending  = element == DOWN_ZERO_ONE || element == DOWN_ONE_ZERO;
-  assign read_expect = element == UP_ONE_ZERO || element == DOWN_ONE_ZERO;
+  assign write_only = element == WRITE_ZERO;
+  assign read_only  = element == READ_ZERO;
+  assign descending = element == DOWN_ZERO_ONE || element == DOWN_ONE_ZERO;
+  assign word_done  = write_only || read_only || second;
+  assign last_word  = index == 6'd63;
+  assign read_now   = running && !write_only && (read_only || !second);
+  assign write_now  = running && !read_only && (write_only || second);
 
-  assign read_enable  = running && !write_only && (read_only || !second);
-  assign write_enable = running && !read_only && (write_only || second);
-  assign address      = descending ? ~index : index;
-  assign write_value  = element == UP_ZERO_ONE || element == DOWN_ZERO_ONE;
+  // Macro ports
+  // The operation is registered before it leaves, so the macro pins see only
+  // the port mux after a flip-flop.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_enable  <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      read_enable  <= read_now;
+      write_enable <= write_now;
+    end
+  end
 
-  assign word_done = write_only || read_only || second;
-  assign last_word = index == 6'd63;
+  always_ff @(posedge clk) begin
+    address     <= descending ? ~index : index;
+    write_value <= element == UP_ZERO_ONE || element == DOWN_ZERO_ONE;
+    read_expect <= element == UP_ONE_ZERO || element == DOWN_ONE_ZERO;
+    read_last   <= read_only && last_word;
+  end
 
   // Sequencer
   always_ff @(posedge clk) begin
@@ -92,7 +110,7 @@ module wb_mbist_engine (
       compare_last  <= 1'b0;
     end else begin
       compare_valid <= read_enable;
-      compare_last  <= read_enable && read_only && last_word;
+      compare_last  <= read_enable && read_last;
     end
   end
 

@@ -33,12 +33,15 @@ module wb_slice #(
   input  logic         mbist_hold,
   output logic         mbist_done,
   output logic [8:0]   mbist_fail,
+  // Scan is stitched in the layout, and the slice has no test-mode logic, so
+  // test_mode and scan_in are unread here.
   /* verilator lint_off UNUSEDSIGNAL */
-  // Scan is stitched in the layout, and the slice has no test-mode logic.
   input  logic         test_mode,
-  input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
@@ -87,17 +90,20 @@ module wb_slice #(
   logic [6:0]   occupancy;
   logic [5:0]   head_wait;
   logic [6:0]   mark;
+  logic         hold_alu_n;
 
+  logic         select_alu;
+  logic         select_read;
+  logic         select_bypass;
   logic         bank_clk;
   logic         bank_enable;
-  logic         bank_load;
-  logic [2:0]   bank_number;
   logic [511:0] bank_data_next;
   logic [15:0]  bank_mask_next;
   logic [11:0]  bank_addr_next;
   logic [2:0]   bank_number_next;
 
   logic         mbist_active;
+  logic         mbist_select;
   logic         mbist_go;
   logic         mbist_read;
   logic         mbist_write;
@@ -220,6 +226,14 @@ module wb_slice #(
     bypass_pending <= local_reset_n & bypass_next;
   end
 
+  // Separate copies drive the 543 select loads of the bank-write mux, so the
+  // control registers above keep a light load.
+  always_ff @(posedge clk) begin
+    select_alu    <= local_reset_n & alu_first_valid;
+    select_read   <= local_reset_n & read_issue;
+    select_bypass <= local_reset_n & bypass_next;
+  end
+
   // ==========================================================================
   // Staging buffer
   // ==========================================================================
@@ -233,7 +247,7 @@ module wb_slice #(
     .write_word    (buffer_write_word),
     .read_enable   (read_issue),
     .read_word     (buffer_read_word),
-    .mbist_enable  (mbist_active),
+    .mbist_enable  (mbist_select),
     .mbist_read    (mbist_read),
     .mbist_write   (mbist_write),
     .mbist_address (mbist_address),
@@ -264,10 +278,14 @@ module wb_slice #(
     mark <= cfg_hwm;
   end
 
-  // The hold register drives its pin with nothing after it.
+  // The register keeps the complement of the hold. ASAP7 flip-flops have a QN
+  // output only, so the pin is then driven by QN with no inverter, which the
+  // 90 ps left inside the slice for this port cannot afford.
   always_ff @(posedge clk) begin
-    hold_alu <= !local_reset_n || mbist_hold || occupancy >= mark || head_wait[5];
+    hold_alu_n <= local_reset_n && !mbist_hold && occupancy < mark && !head_wait[5];
   end
+
+  assign hold_alu = !hold_alu_n;
 
   // ==========================================================================
   // Credit return
@@ -283,22 +301,22 @@ module wb_slice #(
 
   // The selects are one-hot flip-flops, so the macro read data passes one
   // AND-OR level on its way to the register.
+  assign bank_data_next = ({512{select_alu}}    & alu_second_data)
+                        | ({512{select_read}}   & buffer_read_word[511:0])
+                        | ({512{select_bypass}} & staging_data);
+
+  assign bank_mask_next = ({16{select_alu}}    & alu_second_mask)
+                        | ({16{select_read}}   & buffer_read_word[527:512])
+                        | ({16{select_bypass}} & staging_mask);
+
+  assign bank_addr_next = ({12{select_alu}}    & alu_second_addr)
+                        | ({12{select_read}}   & buffer_read_word[539:528])
+                        | ({12{select_bypass}} & staging_addr);
+
+  assign bank_number_next = ({3{select_read}}   & buffer_read_word[542:540])
+                          | ({3{select_bypass}} & staging_bank);
+
   assign bank_enable = alu_second_valid | read_pending | bypass_pending;
-
-  assign bank_data_next = ({512{alu_second_valid}} & alu_second_data)
-                        | ({512{read_pending}}     & buffer_read_word[511:0])
-                        | ({512{bypass_pending}}   & staging_data);
-
-  assign bank_mask_next = ({16{alu_second_valid}} & alu_second_mask)
-                        | ({16{read_pending}}     & buffer_read_word[527:512])
-                        | ({16{bypass_pending}}   & staging_mask);
-
-  assign bank_addr_next = ({12{alu_second_valid}} & alu_second_addr)
-                        | ({12{read_pending}}     & buffer_read_word[539:528])
-                        | ({12{bypass_pending}}   & staging_addr);
-
-  assign bank_number_next = ({3{read_pending}}   & buffer_read_word[542:540])
-                          | ({3{bypass_pending}} & staging_bank);
 
   wb_clock_gate u_gate_bank (
     .clk         (clk),
@@ -309,14 +327,12 @@ module wb_slice #(
 
   always_ff @(posedge clk) begin
     bank_valid <= local_reset_n & bank_enable;
-    bank_load  <= local_reset_n & (read_pending | bypass_pending);
   end
 
   always_ff @(posedge bank_clk) begin
-    bank_data   <= bank_data_next;
-    bank_mask   <= bank_mask_next;
-    bank_addr   <= bank_addr_next;
-    bank_number <= bank_number_next;
+    bank_data <= bank_data_next;
+    bank_mask <= bank_mask_next;
+    bank_addr <= bank_addr_next;
   end
 
   // ==========================================================================
@@ -328,9 +344,9 @@ module wb_slice #(
   ) u_tracker (
     .clk           (clk),
     .reset_n       (local_reset_n),
-    .write_valid   (bank_load),
-    .write_addr    (bank_addr),
-    .write_bank    (bank_number),
+    .load_valid    (read_pending | bypass_pending),
+    .load_addr     (bank_addr_next),
+    .load_bank     (bank_number_next),
     .release_valid (rel_valid),
     .release_warp  (rel_warp),
     .release_reg   (rel_reg),
@@ -341,8 +357,11 @@ module wb_slice #(
   // MBIST
   // ==========================================================================
 
+  // The port mux of the macros has its own copy of the enable, because its
+  // 600 loads would otherwise slow the read issue.
   always_ff @(posedge clk) begin
     mbist_active <= local_reset_n & mbist_en;
+    mbist_select <= local_reset_n & mbist_en;
     mbist_go     <= local_reset_n & mbist_start;
   end
 
@@ -374,6 +393,9 @@ module wb_slice #(
   // so a random power-up state is never judged.
   assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
     $past(local_reset_n) |-> $onehot0({alu_second_valid, read_pending, bypass_pending}));
+
+  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
+    $past(local_reset_n) |-> {select_alu, select_read, select_bypass} == {alu_second_valid, read_pending, bypass_pending});
 
   assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
     $past(local_reset_n) |-> !(read_issue && bypass_pending));

@@ -6,9 +6,9 @@ module wb_tracker #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        write_valid,
-  input  logic [11:0] write_addr,
-  input  logic [2:0]  write_bank,
+  input  logic        load_valid,
+  input  logic [11:0] load_addr,
+  input  logic [2:0]  load_bank,
   output logic        release_valid,
   output logic [5:0]  release_warp,
   output logic [7:0]  release_reg,
@@ -18,14 +18,19 @@ module wb_tracker #(
   localparam int GROUP  = 8;
   localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
   localparam int PADDED = GROUPS * GROUP;
+  localparam int SPAN   = 16;
+  localparam int COPIES = (ENTRIES + SPAN - 1) / SPAN;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_half;
   logic [10:0]        entry_key [ENTRIES];
 
-  logic [10:0]        key;
-  logic               half;
+  logic               write_valid;
+  logic [10:0]        write_key;
+  logic [2:0]         write_bank;
+  logic [11:0]        addr_copy [COPIES];
   logic [ENTRIES-1:0] hit;
+  logic [ENTRIES-1:0] other_half;
   logic               found;
   logic               completes;
   logic [PADDED-1:0]  free;
@@ -37,18 +42,44 @@ module wb_tracker #(
   logic               release_now;
   logic               allocate;
 
-  assign key  = write_addr[11:1];
-  assign half = write_addr[0];
+  // Lookup register
+  // It loads with the bank-write register, from the same mux. Every span of
+  // 16 entries compares against its own copy of the address, to keep the
+  // fan-out of one flip-flop low on the one-cycle update.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_key  <= load_addr[11:1];
+    write_bank <= load_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      addr_copy[c] <= load_addr;
+    end
+  end
 
   // Lookup
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      hit[i] = entry_valid[i] && entry_key[i] == key;
+      hit[i] = entry_valid[i] && entry_key[i] == addr_copy[i / SPAN][11:1];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      other_half[i] = entry_half[i] ^ addr_copy[i / SPAN][0];
     end
   end
 
   assign found     = |hit;
-  assign completes = |(hit & (entry_half ^ {ENTRIES{half}}));
+  assign completes = |(hit & other_half);
 
   // Lowest free entry
   // The pick is split into groups of eight so that its depth does not grow
@@ -104,11 +135,14 @@ module wb_tracker #(
     end
   end
 
+  // The lowest free entry takes every key presented, found or not. Its old
+  // contents are free, so this keeps the key compare off the enables of the
+  // wide key registers.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (allocate && pick[i]) begin
-        entry_key[i]  <= key;
-        entry_half[i] <= half;
+      if (write_valid && pick[i]) begin
+        entry_key[i]  <= addr_copy[i / SPAN][11:1];
+        entry_half[i] <= addr_copy[i / SPAN][0];
       end
     end
   end
@@ -123,8 +157,8 @@ module wb_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    release_warp <= {write_addr[11:8], write_bank[2:1]};
-    release_reg  <= {write_addr[7:1], write_bank[0]};
+    release_warp <= {write_key[10:7], write_bank[2:1]};
+    release_reg  <= {write_key[6:0], write_bank[0]};
   end
 
   // Overflow flag
