@@ -55,7 +55,10 @@ module nemunas_wb (
 
   input  logic          test_mode,
   input  logic          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Chains 128 to 134 are stitched in the layout
   input  logic [135:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [135:0]  scan_out
 );
 

@@ -26,15 +26,9 @@ module wb_mbist_ctrl (
 
   logic        reset_local_n;
   logic        request_synced;
-  logic        all_done_q;
+  logic        all_done;
   logic        finish;
-  state_t      state_q;
-  logic        quiesce_q;
-  logic        mbist_hold_q;
-  logic        mbist_en_q;
-  logic        mbist_start_q;
-  logic        done_q;
-  logic [71:0] result_q;
+  state_t      state;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -51,60 +45,60 @@ module wb_mbist_ctrl (
   // Slice completion
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
-      all_done_q <= 1'b0;
+      all_done <= 1'b0;
     end else begin
-      all_done_q <= &slice_done;
+      all_done <= &slice_done;
     end
   end
 
-  assign finish = (state_q == RUN) & all_done_q;
+  assign finish = (state == RUN) & all_done;
 
   // Sequence
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
-      state_q       <= IDLE;
-      quiesce_q     <= 1'b0;
-      mbist_hold_q  <= 1'b0;
-      mbist_en_q    <= 1'b0;
-      mbist_start_q <= 1'b0;
-      done_q        <= 1'b0;
+      state       <= IDLE;
+      quiesce     <= 1'b0;
+      mbist_hold  <= 1'b0;
+      mbist_en    <= 1'b0;
+      mbist_start <= 1'b0;
+      done        <= 1'b0;
     end else begin
-      mbist_start_q <= 1'b0;
-      case (state_q)
+      mbist_start <= 1'b0;
+      case (state)
         IDLE: begin
           if (request_synced) begin
-            quiesce_q    <= 1'b1;
-            mbist_hold_q <= 1'b1;
-            state_q      <= DRAIN;
+            quiesce    <= 1'b1;
+            mbist_hold <= 1'b1;
+            state      <= DRAIN;
           end
         end
         DRAIN: begin
           if (router_idle) begin
-            mbist_en_q <= 1'b1;
-            state_q    <= START;
+            mbist_en <= 1'b1;
+            state    <= START;
           end
         end
         START: begin
-          mbist_start_q <= 1'b1;
-          state_q       <= RUN;
+          mbist_start <= 1'b1;
+          state       <= RUN;
         end
         RUN: begin
           if (finish) begin
-            mbist_en_q   <= 1'b0;
-            mbist_hold_q <= 1'b0;
-            quiesce_q    <= 1'b0;
-            done_q       <= 1'b1;
-            state_q      <= FINISHED;
+            mbist_en   <= 1'b0;
+            mbist_hold <= 1'b0;
+            quiesce    <= 1'b0;
+            done       <= 1'b1;
+            state      <= FINISHED;
           end
         end
         FINISHED: begin
           if (!request_synced) begin
-            done_q  <= 1'b0;
-            state_q <= IDLE;
+            done  <= 1'b0;
+            state <= IDLE;
           end
         end
         default: begin
-          state_q <= IDLE;
+          state <= IDLE;
         end
       endcase
     end
@@ -115,15 +109,8 @@ module wb_mbist_ctrl (
   // TAP's copy leaves the finished run's flags in place.
   always_ff @(posedge clk) begin
     if (reset_local_n && finish) begin
-      result_q <= slice_fail;
+      result <= slice_fail;
     end
   end
-
-  assign quiesce     = quiesce_q;
-  assign mbist_hold  = mbist_hold_q;
-  assign mbist_en    = mbist_en_q;
-  assign mbist_start = mbist_start_q;
-  assign done        = done_q;
-  assign result      = result_q;
 
 endmodule

@@ -66,32 +66,40 @@ module wb_router (
   } fragment_t;
 
   localparam int FRAGMENT_BITS = $bits(fragment_t);
+  localparam int CONTROL_BITS  = 18;
+  localparam int PAYLOAD_BITS  = FRAGMENT_BITS - CONTROL_BITS;
 
-  logic                 reset_local_n;
-  fragment_t [2:0]      port_fragment;
-  logic      [2:0]      head_valid;
-  fragment_t [2:0]      head;
-  logic      [2:0][2:0] head_bank;
-  logic      [2:0]      head_pop;
-  logic                 config_valid;
-  logic                 config_take;
-  logic      [2:0][3:0] age_q;
-  logic      [2:0]      aged;
-  logic      [3:0]      aging_limit_q;
-  logic      [7:0][6:0] mark_q;
-  logic      [7:0]      credit_return_q;
-  logic      [7:0][6:0] credit_count_q;
-  logic      [7:0]      credit_available;
-  logic      [7:0]      credit_taken;
-  logic      [7:0][2:0] request;
-  logic      [7:0][2:0] grant;
-  logic      [2:0][7:0] stream_grant;
-  fragment_t [2:0]      launch_fragment;
-  fragment_t [2:0]      launch_fragment_q;
-  logic      [2:0][7:0] launch_grant_q;
-  fragment_t [7:0]      drop_fragment;
-  logic                 credits_home;
-  logic                 idle_q;
+  logic                              reset_local_n;
+  fragment_t [2:0]                   port_fragment;
+  logic      [2:0]                   head_valid;
+  logic      [2:0][CONTROL_BITS-1:0] head_control;
+  logic      [2:0][PAYLOAD_BITS-1:0] head_payload;
+  fragment_t [2:0]                   head;
+  logic      [2:0][2:0]              head_bank;
+  logic      [2:0]                   head_pop;
+  logic                              config_valid;
+  logic                              config_take;
+  logic      [2:0][3:0]              age_q;
+  logic      [2:0][3:0]              age_step;
+  logic      [2:0]                   age_clear;
+  logic      [2:0]                   aged_q;
+  logic      [2:0][2:0]              older;
+  logic      [3:0]                   aging_limit_q;
+  logic      [3:0]                   aging_limit_next;
+  logic      [7:0][6:0]              mark_q;
+  logic      [7:0]                   credit_return_q;
+  logic      [7:0][6:0]              credit_count_q;
+  logic      [7:0]                   credit_available_q;
+  logic      [7:0]                   credit_taken;
+  logic      [7:0][2:0]              request;
+  logic      [7:0][2:0]              grant;
+  logic      [2:0][7:0]              stream_grant;
+  fragment_t [2:0]                   launch_fragment;
+  fragment_t [2:0]                   launch_fragment_q;
+  logic      [2:0][7:0]              launch_grant_q;
+  fragment_t [7:0]                   drop_fragment;
+  logic                              credits_home;
+  logic                              idle_q;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -104,7 +112,8 @@ module wb_router (
   assign port_fragment[FILL] = '{ext: ret_fill_ext, half: ret_fill_half, destination: ret_fill_reg, warp: ret_fill_warp, mask: ret_fill_mask, data: ret_fill_data};
 
   wb_skid #(
-    .WIDTH (FRAGMENT_BITS)
+    .WIDTH         (FRAGMENT_BITS),
+    .CONTROL_WIDTH (CONTROL_BITS)
   ) u_skid_sp (
     .clk           (clk),
     .reset_n       (reset_local_n),
@@ -114,12 +123,14 @@ module wb_router (
     .in_ready      (ret_sp_ready),
     .in_fragment   (port_fragment[SP]),
     .head_valid    (head_valid[SP]),
-    .head_fragment (head[SP]),
+    .head_control  (head_control[SP]),
+    .head_payload  (head_payload[SP]),
     .head_pop      (head_pop[SP])
   );
 
   wb_skid #(
-    .WIDTH (FRAGMENT_BITS)
+    .WIDTH         (FRAGMENT_BITS),
+    .CONTROL_WIDTH (CONTROL_BITS)
   ) u_skid_hit (
     .clk           (clk),
     .reset_n       (reset_local_n),
@@ -129,12 +140,14 @@ module wb_router (
     .in_ready      (ret_hit_ready),
     .in_fragment   (port_fragment[HIT]),
     .head_valid    (head_valid[HIT]),
-    .head_fragment (head[HIT]),
+    .head_control  (head_control[HIT]),
+    .head_payload  (head_payload[HIT]),
     .head_pop      (head_pop[HIT])
   );
 
   wb_skid #(
-    .WIDTH (FRAGMENT_BITS)
+    .WIDTH         (FRAGMENT_BITS),
+    .CONTROL_WIDTH (CONTROL_BITS)
   ) u_skid_fill (
     .clk           (clk),
     .reset_n       (reset_local_n),
@@ -144,9 +157,18 @@ module wb_router (
     .in_ready      (ret_fill_ready),
     .in_fragment   (port_fragment[FILL]),
     .head_valid    (head_valid[FILL]),
-    .head_fragment (head[FILL]),
+    .head_control  (head_control[FILL]),
+    .head_payload  (head_payload[FILL]),
     .head_pop      (head_pop[FILL])
   );
+
+  // Heads
+  // The control fields (ext, half, register and warp) lead the fragment.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      head[s] = {head_control[s], head_payload[s]};
+    end
+  end
 
   // Bank decode
   always_comb begin
@@ -160,18 +182,47 @@ module wb_router (
   assign config_take  = config_valid & ~quiesce;
 
   // Head ages
+  // Whether a head is aged, and which of two heads is older, are registered
+  // with the ages, from the ages and limit that the edge will load, so that
+  // arbitration starts from flags.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      aged[s] = age_q[s] >= aging_limit_q;
+      age_clear[s] = ~head_valid[s] | head_pop[s];
+      age_step[s]  = (age_q[s] == 4'd15) ? 4'd15 : age_q[s] + 4'd1;
     end
   end
 
+  assign aging_limit_next = (config_take && head[FILL].mask[8]) ? clamp_limit(head[FILL].data[256 +: 4]) : aging_limit_q;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
-      if (!reset_local_n || !head_valid[s] || head_pop[s]) begin
-        age_q[s] <= 4'd0;
-      end else if (age_q[s] != 4'd15) begin
-        age_q[s] <= age_q[s] + 4'd1;
+      if (!reset_local_n) begin
+        age_q[s]  <= 4'd0;
+        aged_q[s] <= 1'b0;
+      end else begin
+        age_q[s]  <= age_clear[s] ? 4'd0 : age_step[s];
+        aged_q[s] <= ~age_clear[s] & (age_step[s] >= aging_limit_next);
+      end
+    end
+  end
+
+  // older[t][s]: head t has waited longer than head s
+  for (genvar t = 0; t < 3; t++) begin : g_older
+    for (genvar s = 0; s < 3; s++) begin : g_than
+      if (t == s) begin : g_self
+        assign older[t][s] = 1'b0;
+      end else begin : g_pair
+        logic older_q;
+
+        always_ff @(posedge clk) begin
+          if (!reset_local_n) begin
+            older_q <= 1'b0;
+          end else begin
+            older_q <= ~age_clear[t] & (age_clear[s] | (age_step[t] > age_step[s]));
+          end
+        end
+
+        assign older[t][s] = older_q;
       end
     end
   end
@@ -179,9 +230,8 @@ module wb_router (
   // Requests
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      credit_available[b] = credit_count_q[b] != 7'd0;
       for (int s = 0; s < 3; s++) begin
-        request[b][s] = head_valid[s] & ~quiesce & credit_available[b] & (head_bank[s] == 3'(b));
+        request[b][s] = head_valid[s] & ~quiesce & credit_available_q[b] & (head_bank[s] == 3'(b));
       end
       request[b][FILL] = request[b][FILL] & ~config_valid;
     end
@@ -191,8 +241,8 @@ module wb_router (
   for (genvar b = 0; b < 8; b++) begin : g_arbiter
     wb_arbiter u_arbiter (
       .request (request[b]),
-      .aged    (aged),
-      .age     (age_q),
+      .aged    (aged_q),
+      .older   (older),
       .grant   (grant[b])
     );
   end
@@ -271,14 +321,19 @@ module wb_router (
     end
   end
 
+  // A credit is available after the edge if one returns or one is left
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (!reset_local_n) begin
-        credit_count_q[b] <= CREDITS;
-      end else if (credit_return_q[b] && !credit_taken[b]) begin
-        credit_count_q[b] <= credit_count_q[b] + 7'd1;
-      end else if (!credit_return_q[b] && credit_taken[b]) begin
-        credit_count_q[b] <= credit_count_q[b] - 7'd1;
+        credit_count_q[b]     <= CREDITS;
+        credit_available_q[b] <= 1'b1;
+      end else begin
+        credit_available_q[b] <= credit_return_q[b] | (credit_taken[b] ? credit_count_q[b] != 7'd1 : credit_count_q[b] != 7'd0);
+        if (credit_return_q[b] && !credit_taken[b]) begin
+          credit_count_q[b] <= credit_count_q[b] + 7'd1;
+        end else if (!credit_return_q[b] && credit_taken[b]) begin
+          credit_count_q[b] <= credit_count_q[b] - 7'd1;
+        end
       end
     end
   end
@@ -345,8 +400,9 @@ module wb_router (
   // Invariants
   for (genvar b = 0; b < 8; b++) begin : g_credit_check
     credit_bound : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) credit_count_q[b] <= CREDITS);
+    credit_flag  : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) credit_available_q[b] == (credit_count_q[b] != 7'd0));
   end
 
-  grant_needs_credit : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) (credit_taken & ~credit_available) == 8'd0);
+  grant_needs_credit : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) (credit_taken & ~credit_available_q) == 8'd0);
 
 endmodule

@@ -2,19 +2,23 @@
 // wb_skid.sv    two-entry return-stream skid buffer
 // ----------------------------------------------------------------------------
 module wb_skid #(
-  parameter int WIDTH = 546
+  parameter int WIDTH         = 546,
+  parameter int CONTROL_WIDTH = 18
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             reset_ahead_n,
-  input  logic             scan_en,
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [WIDTH-1:0] in_fragment,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_fragment,
-  input  logic             head_pop
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic                           reset_ahead_n,
+  input  logic                           scan_en,
+  input  logic                           in_valid,
+  output logic                           in_ready,
+  input  logic [WIDTH-1:0]               in_fragment,
+  output logic                           head_valid,
+  output logic [CONTROL_WIDTH-1:0]       head_control,
+  output logic [WIDTH-CONTROL_WIDTH-1:0] head_payload,
+  input  logic                           head_pop
 );
+
+  localparam int PAYLOAD_WIDTH = WIDTH - CONTROL_WIDTH;
 
   logic [WIDTH-1:0] entry_0;
   logic [WIDTH-1:0] entry_1;
@@ -22,6 +26,7 @@ module wb_skid #(
   logic [1:0]       entry_valid_next;
   logic             write_pointer;
   logic             read_pointer;
+  logic             control_pointer;
   logic             ready_q;
   logic             push;
   logic             load_0;
@@ -65,28 +70,35 @@ module wb_skid #(
   assign entry_valid_next[0] = (push & ~write_pointer) | (entry_valid[0] & ~(head_pop & ~read_pointer));
   assign entry_valid_next[1] = (push & write_pointer) | (entry_valid[1] & ~(head_pop & read_pointer));
 
-  // Ready is dropped one edge ahead of the local reset, so that no transfer
+  // Ready falls one edge ahead of the local reset, so that no transfer
   // takes place at the edge at which the buffer is cleared.
+  // The control pointer is a copy of the read pointer. It selects only the
+  // few head bits that arbitration reads, away from the payload's fanout.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entry_valid   <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      ready_q       <= 1'b0;
+      entry_valid     <= 2'b00;
+      write_pointer   <= 1'b0;
+      read_pointer    <= 1'b0;
+      control_pointer <= 1'b0;
+      ready_q         <= 1'b0;
     end else begin
-      entry_valid   <= entry_valid_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ head_pop;
-      ready_q       <= reset_ahead_n & ~&entry_valid_next;
+      entry_valid     <= entry_valid_next;
+      write_pointer   <= write_pointer ^ push;
+      read_pointer    <= read_pointer ^ head_pop;
+      control_pointer <= control_pointer ^ head_pop;
+      ready_q         <= reset_ahead_n & ~&entry_valid_next;
     end
   end
 
   assign in_ready = ready_q;
 
   // Head
-  assign head_valid    = |entry_valid;
-  assign head_fragment = read_pointer ? entry_1 : entry_0;
+  assign head_valid   = |entry_valid;
+  assign head_control = control_pointer ? entry_1[WIDTH-1 -: CONTROL_WIDTH] : entry_0[WIDTH-1 -: CONTROL_WIDTH];
+  assign head_payload = read_pointer ? entry_1[PAYLOAD_WIDTH-1:0] : entry_0[PAYLOAD_WIDTH-1:0];
 
+  // Invariants
   pop_needs_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_pop |-> head_valid);
+  pointers_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) control_pointer == read_pointer);
 
 endmodule

@@ -59,7 +59,9 @@ module wb_tap (
     logic        done_seen;
   } tap_regs_t;
 
-  localparam int REG_BITS = $bits(tap_regs_t);
+  localparam int REG_BITS   = $bits(tap_regs_t);
+  localparam int STATE_BITS = $bits(tap_state_t);
+  localparam int BELOW_TDO  = REG_BITS - STATE_BITS;
 
   localparam tap_regs_t REGS_RESET = '{
     state:         TEST_LOGIC_RESET,
@@ -188,7 +190,11 @@ module wb_tap (
   end
 
   // Registers with the scan mux
-  assign regs_shifted = {regs[REG_BITS-2:0], scan_in};
+  // The segment runs from scan_in through every field below the controller
+  // state, then through the falling-edge TDO register, and ends with the
+  // controller state. Both ends are then rising-edge registers, so that the
+  // scan ports keep a whole cycle in capture, where the TAP runs on clk.
+  assign regs_shifted = {regs[REG_BITS-2:BELOW_TDO], tdo_q, regs[BELOW_TDO-2:0], scan_in};
 
   always_ff @(posedge tck or negedge reset_n) begin
     if (!reset_n) begin
@@ -200,7 +206,7 @@ module wb_tap (
     end
   end
 
-  // TDO on the falling edge, last in the scan segment
+  // TDO on the falling edge
   always_comb begin
     case (regs.state)
       SHIFT_DR: begin
@@ -219,14 +225,14 @@ module wb_tap (
     if (!reset_n) begin
       tdo_q <= 1'b0;
     end else if (scan_en) begin
-      tdo_q <= regs[REG_BITS-1];
+      tdo_q <= regs[BELOW_TDO-1];
     end else begin
       tdo_q <= tdo_next;
     end
   end
 
   assign tdo           = tdo_q;
-  assign scan_out      = tdo_q;
+  assign scan_out      = regs[REG_BITS-1];
   assign mbist_request = regs.request;
 
   // Controller transitions
