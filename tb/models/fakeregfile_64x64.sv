@@ -5,9 +5,9 @@
 // so simulation and sign-off use this one. Reads are synchronous on rclk with
 // the data 218 ps after the edge in the typical view. A read and a write of
 // one word at one edge return the old word. A planted stuck-at-1 bit for MBIST
-// tests is selected by +mbist_fault=TEXT, where TEXT is any part of the
-// instance path (for example u_slice_3.u_buffer.g_data[5]); bit 0 of every
-// word of that instance then reads as 1.
+// tests is selected by +mbist_fault=PART,PART..., where every PART must be
+// part of the instance path (for example +mbist_fault=u_slice_3,u_sram_d5);
+// bit 0 of every word of that instance then reads as 1.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -27,21 +27,37 @@ module fakeregfile_64x64 (
   initial begin : find_fault
     string target;
     string path;
-    int    found;
+    string part;
+    int    start;
+    int    all_found;
     fault_mask = '0;
     path = $sformatf("%m");
     if ($value$plusargs("mbist_fault=%s", target)) begin
-      found = 0;
-      for (int i = 0; i + target.len() <= path.len(); i++) begin
-        if (path.substr(i, i + target.len() - 1) == target) begin
-          found = 1;
+      all_found = 1;
+      start = 0;
+      for (int i = 0; i <= target.len(); i++) begin
+        if (i == target.len() || target[i] == ",") begin
+          part = target.substr(start, i - 1);
+          if (!contains(path, part)) begin
+            all_found = 0;
+          end
+          start = i + 1;
         end
       end
-      if (found != 0) begin
+      if (all_found != 0) begin
         fault_mask = 64'd1;
       end
     end
   end
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // Write port
   always_ff @(posedge wclk) begin
