@@ -110,7 +110,8 @@ A mark is legal from 1 to 64. The router clamps a written value of 0 to 1 and
 a value from 65 to 127 to 64. An aging limit of 0 acts as 1. The packet is
 consumed at the edge at which it leaves the head of the fill stream's skid
 buffer (edge P). The new values are in the router's configuration registers
-from edge P, and a slice's hold register uses its new mark from edge P+1.
+from edge P and in each slice's mark register from edge P+1, so the slice's
+hold register uses its new mark from edge P+2.
 Fragments of the scratchpad and hit streams may pass a configuration packet;
 the order between them is free.
 
