@@ -117,6 +117,18 @@ $(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/5_place.odb flow/lib/abstract.
 	$(call pnr,flow/lib/abstract.tcl,$(@:.lef=_lef.log))
 
 # ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# OpenROAD draws the placed DEF; 32 colours keep the file small enough to
+# commit.
+
+$(SLICE_BUILD)/5_place.png: $(SLICE_BUILD)/5_place.def flow/lib/image.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$(@:.png=_full.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/image.tcl >$(@:.png=_image.log) 2>&1 \
+	  || { tail -20 $(@:.png=_image.log); exit 1; }
+	magick $(@:.png=_full.png) -colors 32 -define png:compression-level=9 $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -132,12 +144,13 @@ slice_equiv = $(call equivalence,$(SLICE_BUILD)/equiv_$(1),$(SLICE),$(SLICE_RTL)
   scan_out,scan_en=0)
 
 .PHONY: synth-slice floorplan-slice place-slice views-slice early-slice equiv-slice check-slice \
-  ci-slice ci-slice-equiv ci-slice-check
+  image-slice ci-slice ci-slice-equiv ci-slice-check
 
 synth-slice: $(SLICE_BUILD)/1_synth.v
 floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
 place-slice: $(SLICE_BUILD)/5_place.odb
 views-slice: $(SLICE_VIEWS)
+image-slice: $(SLICE_BUILD)/5_place.png
 
 early-slice: $(SLICE_BUILD)/5_place.def
 	signoff run signoff/$(SLICE).toml --early $<
