@@ -100,7 +100,8 @@ module wb_slice #(
   logic [511:0] bank_data_next;
   logic [15:0]  bank_mask_next;
   logic [11:0]  bank_addr_next;
-  logic [2:0]   bank_number_next;
+  logic [11:0]  load_addr_next;
+  logic [2:0]   load_bank_next;
 
   logic         mbist_active;
   logic         mbist_select;
@@ -313,8 +314,13 @@ module wb_slice #(
                         | ({12{select_read}}   & buffer_read_word[539:528])
                         | ({12{select_bypass}} & staging_addr);
 
-  assign bank_number_next = ({3{select_read}}   & buffer_read_word[542:540])
-                          | ({3{select_bypass}} & staging_bank);
+  // The tracker takes loads only, through a mux of its own, so ALU writes do
+  // not toggle its lookup register.
+  assign load_addr_next = ({12{select_read}}   & buffer_read_word[539:528])
+                        | ({12{select_bypass}} & staging_addr);
+
+  assign load_bank_next = ({3{select_read}}   & buffer_read_word[542:540])
+                        | ({3{select_bypass}} & staging_bank);
 
   assign bank_enable = alu_second_valid | read_pending | bypass_pending;
 
@@ -345,8 +351,8 @@ module wb_slice #(
     .clk           (clk),
     .reset_n       (local_reset_n),
     .load_valid    (read_pending | bypass_pending),
-    .load_addr     (bank_addr_next),
-    .load_bank     (bank_number_next),
+    .load_addr     (load_addr_next),
+    .load_bank     (load_bank_next),
     .release_valid (rel_valid),
     .release_warp  (rel_warp),
     .release_reg   (rel_reg),

@@ -43,9 +43,9 @@ module wb_tracker #(
   logic               allocate;
 
   // Lookup register
-  // It loads with the bank-write register, from the same mux. Every span of
-  // 16 entries compares against its own copy of the address, to keep the
-  // fan-out of one flip-flop low on the one-cycle update.
+  // It loads at the edge of the bank-write register. Every span of 16 entries
+  // compares against its own copy of the address, to keep the fan-out of one
+  // flip-flop low on the one-cycle update.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
