@@ -31,8 +31,9 @@ macro_lib    = $(VIEWS_DIR)/$(MACRO_NAME)_$(shell echo $(1) | tr A-Z a-z).lib
 MACRO_VIEWS := $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(MACRO_NAME)_$(corner).lib)
 
 $(MACRO_VIEWS) &: scripts/macro_views.py
-	python3 scripts/macro_views.py --kit-lib $(KIT_LIB_DIR) --out $(VIEWS_DIR) >$(VIEWS_DIR).log 2>&1 \
-	  || { cat $(VIEWS_DIR).log; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/macro_views.py --kit-lib $(KIT_LIB_DIR) --out $(VIEWS_DIR) >$(VIEWS_DIR)/macro_views.log 2>&1 \
+	  || { cat $(VIEWS_DIR)/macro_views.log; exit 1; }
 
 # Cells kept out of synthesis and repair
 # Flops without a scan twin (DFFHQx4, falling-edge and set/reset flops),
