@@ -20,8 +20,8 @@ set row_height  0.27
 
 # Width and height on whole sites and whole pairs of rows, so that the M1 and
 # M2 rails start and end on the same supply
-set core_width  [expr {ceil(sqrt($core_area * $floorplan_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $floorplan_aspect / (2 * $row_height)) * 2 * $row_height}]
+set core_width  [expr {round(sqrt($core_area * $floorplan_aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width / $floorplan_aspect / (2 * $row_height)) * 2 * $row_height}]
 set die_width   [expr {$core_width + 2 * $floorplan_core_margin}]
 set die_height  [expr {$core_height + 2 * $floorplan_core_margin}]
 set core_x      $floorplan_core_margin
