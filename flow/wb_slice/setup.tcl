@@ -13,7 +13,8 @@ set floorplan_utilization   0.56
 set floorplan_aspect        2.0
 set floorplan_core_margin   1.08
 
-# Macro row across the middle
+# Macro row across the middle. Pin channels take what the row leaves, up to
+# 10 um; under 6 um the 288 pins of a pair could not leave their channel.
 set macro_master            fakeregfile_64x64
 set macro_data_pattern      {u_buffer[./]u_sram_d([0-7])[./]u_macro}
 set macro_tag_pattern       {u_buffer[./]u_sram_tag[./]u_macro}
@@ -37,6 +38,17 @@ set pin_corner_keepout      1.0
 # Well taps: each cell within 20 um of one in its row, against the 30 um rule
 set tap_distance            40.0
 set tap_row_min_width       14.0
+
+# ----------------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------------
+
+# Corner ratios of scripts/macro_views.py. The kit's view is typical only;
+# the slow and fast views scale its delays, transitions and checks by the
+# geometric mean, over the whole tables, of the LVT DFFHQNx1 CLK-to-QN and
+# INVx2 delays at SS or FF over TT. The 10% typical-view derate stays on top.
+set macro_ss_ratio          1.4018
+set macro_ff_ratio          0.7381
 
 # ----------------------------------------------------------------------------
 # Scan
