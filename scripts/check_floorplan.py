@@ -29,7 +29,7 @@ NORTH_PORTS = ("alu_", "bank_")
 SOUTH_PORTS = ("in_", "rel_", "hold_alu", "cfg_hwm", "mbist_", "rst_n", "scan_", "test_mode", "clk")
 LANE_BUSES = {"alu_data": 32, "bank_data": 32, "in_data": 32, "alu_mask": 1, "bank_mask": 1,
               "in_mask": 1}
-PASS_THROUGH = ("BUF", "HB", "INV")
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 
 
 # ----------------------------------------------------------------------------
@@ -300,7 +300,7 @@ class Checker:
             length = 0
             ended = False
             while net is not None and length <= len(flops):
-                targets = self.follow(net)
+                targets = self.follow(net) + self.follow(net, inverted=True)
                 if ("PIN", port_out) in targets:
                     ended = True
                     break
@@ -325,13 +325,30 @@ class Checker:
             self.fault("scan", "chain lengths %d to %d differ by over 2%%" % (min(lengths), max(lengths)))
         print("scan: %d chains of %s flops" % (len(lengths), " ".join(str(length) for length in lengths)))
 
-    def follow(self, net):
-        """Pins that a net reaches, through buffers and inverters."""
+    def scan_enables(self):
+        """Every scan flop's and clock gate's enable on the scan enable port."""
+        port_net = self.layout.pin_net.get(("PIN", self.settings["scan_enable_port"]))
+        reached = set(self.follow(port_net)) if port_net else set()
+        wanted = {(name, "SE") for name, (master, _) in self.layout.components.items()
+                  if master.startswith(("SDFH", "ICG"))}
+        missing = sorted(inst for inst, _ in wanted - reached)
+        if not wanted:
+            self.fault("scan", "no scan flops or clock gates")
+        if missing:
+            self.fault("scan", "%d enables off %s, as %s" % (len(missing), self.settings["scan_enable_port"],
+                                                           ", ".join(missing[:3])))
+        gates = sum(1 for inst, _ in wanted if self.layout.components[inst][0].startswith("ICG"))
+        print("scan: %d enables on %s, %d of them clock gates" % (len(wanted) - len(missing),
+                                                               self.settings["scan_enable_port"], gates))
+
+    def follow(self, net, inverted=False):
+        """Pins that a net reaches through buffers and inverters; with
+        inverted, those reached through an odd number of inverters."""
         reached = []
-        stack = [net]
+        stack = [(net, False)]
         visited = set()
         while stack:
-            current = stack.pop()
+            current, odd = stack.pop()
             if current in visited:
                 continue
             visited.add(current)
@@ -340,8 +357,8 @@ class Checker:
                 if inst != "PIN" and master.startswith(PASS_THROUGH) and pin == "A":
                     output = self.layout.pin_net.get((inst, "Y"))
                     if output:
-                        stack.append(output)
-                else:
+                        stack.append((output, odd != ("INV" in master)))
+                elif odd == inverted:
                     reached.append((inst, pin))
         return reached
 
@@ -374,6 +391,7 @@ def main():
     checker.routing_layers()
     checker.vt_share()
     checker.scan_chains()
+    checker.scan_enables()
 
     for fault in checker.faults:
         print("FAULT %s" % fault)
