@@ -15,8 +15,14 @@ read_constraints
 
 lassign [netlist_area] cell_area macro_area
 set core_area   [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set site_width  0.054
-set row_height  0.27
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite [env_value KIT_SITE]]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width  [microns [$site getWidth]]
+set row_height  [microns [$site getHeight]]
 
 # Width and height on whole sites and whole pairs of rows, so that the M1 and
 # M2 rails start and end on the same supply
@@ -90,11 +96,12 @@ foreach pair {0 1 tag 2 3} {
 }
 
 # Least-squares shift of the blocks that keeps their order, no overlap and
-# the core's edges: clusters of touching blocks sit at their mean wish.
+# the core's edges: blocks that would overlap join a cluster, which sits at
+# the mean of its members' wanted places.
 set clusters {}
 foreach block_entry $blocks {
     lassign $block_entry name width want
-    set cluster [list [list $block_entry] $width [expr {$want}] 1]
+    set cluster [list [list $block_entry] $width $want 1]
     while {1} {
         lassign $cluster members width sum count
         set start [expr {max($core_x, min($sum / $count, $core_x + $core_width - $width))}]
@@ -107,10 +114,9 @@ foreach block_entry $blocks {
         if {$last_start + $last_width + $macro_back_gap <= $start} {
             break
         }
-        set gap [expr {$macro_back_gap}]
         set cluster [list [concat $last_members $members] \
-            [expr {$last_width + $gap + $width}] \
-            [expr {$last_sum + $sum - $count * ($last_width + $gap)}] \
+            [expr {$last_width + $macro_back_gap + $width}] \
+            [expr {$last_sum + $sum - $count * ($last_width + $macro_back_gap)}] \
             [expr {$last_count + $count}]]
         set clusters [lrange $clusters 0 end-1]
     }
@@ -131,7 +137,9 @@ if {$row_end > $core_x + $core_width + 1e-6} {
     error "floorplan: the macro row needs [format %.2f $row_end] um, the core ends at [format %.2f [expr {$core_x + $core_width}]]"
 }
 
-# Row height: centred, with the M4 pins of the turned macros on M4 tracks
+# Row height: centred, with the M4 pins of the turned macros on the kit's M4
+# tracks (0.048 um apart from 0.012 um); the macro's pins lie 0.108 um from
+# its edge and 0.096 um apart
 set m4_pitch 0.048
 set m4_offset 0.012
 set pin_from_top 0.108
