@@ -25,7 +25,9 @@ set_thread_count $threads
 foreach lib [setting SYNTH_LIBS] {
     read_liberty $lib
 }
-set_dont_use [setting SYNTH_DONT_USE "NONE_BARRED"]
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
 
 # Register policy
 # Registers keep their names and polarity so that equivalence and the
