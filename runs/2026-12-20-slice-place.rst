@@ -64,10 +64,9 @@ Lines from the report:
 ========
 
 The placed netlist, with the scan outputs removed and ``scan_en`` held at 0,
-was proved equal to the RTL (``make equiv-slice``)::
-
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
-   inputs held at constants: scan_en=0 ... boxes, compared at their pins alone: 9
+was proved equal to the RTL (``make equiv-slice``), with registers matched
+freely and the nine macros compared at their pins; the checker's verdict is
+kept in ``tools/logs/2026-12-20-slice.txt``.
 
 The floorplan check passes on the placed DEF (``make check-slice``)::
 

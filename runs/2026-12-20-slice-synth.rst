@@ -20,7 +20,7 @@ Standard cells                  10,167 (plus 9 macros)
 Registers                       3,703
 Cell area                       1,566.8 um2 by LEF (macros 2,106.7 um2)
 SLVT share                      95 of 10,167 cells (0.9%)
-Estimated slack                 +4 ps at 1,000 ps (FLOW-040)
+Estimated slack                 +4 ps at 1,000 ps
 Latest path                     ``hold_alu_n`` register to ``hold_alu``
 ==============================  ===========================================
 
@@ -33,15 +33,9 @@ eight slices and the top stay far below the 194,000 placed cells of section
 2 Port paths and the clock tree
 ===============================
 
-The first run on the slice RTL (commit ``5ffb6a3``) reported the clock as
-missed:
-
-::
-
-   Note: [FLOW-040] 10032 cells, 3629 of them registers, area 3608.6; the clock
-   of 1000 ps is missed by 123 ps, by an estimate of the layout
-
-The path was the hold register to its output, whose 880 ps budget leaves
+The first run on the slice RTL (commit ``5ffb6a3``) estimated the clock as
+missed by 123 ps, with 10,032 cells and 3,629 registers (the synthesis log
+lines are kept in ``tools/logs/2026-12-20-slice.txt``). The path was the hold register to its output, whose 880 ps budget leaves
 90 ps. The synthesis estimate counts output delays from the clock port and
 so charged the depth of the coming clock tree to that path, while the slice's
 budgets count from the mean clock arrival at its registers (``at_mean_arrival``
