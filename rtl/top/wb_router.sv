@@ -51,10 +51,10 @@ module wb_router (
   localparam int HIT  = 1;
   localparam int FILL = 2;
 
-  localparam logic [2:0] EXT_CONFIG   = 3'd7;
-  localparam logic [6:0] CREDITS      = 7'd64;
-  localparam logic [6:0] MARK_RESET   = 7'd48;
-  localparam logic [3:0] AGING_RESET  = 4'd8;
+  localparam logic [2:0] EXT_CONFIG  = 3'd7;
+  localparam logic [6:0] CREDITS     = 7'd64;
+  localparam logic [6:0] MARK_RESET  = 7'd48;
+  localparam logic [3:0] AGING_RESET = 4'd8;
 
   typedef struct packed {
     logic [2:0]   ext;
@@ -106,7 +106,10 @@ module wb_router (
     reset_local_n <= rst_n;
   end
 
+  // ==========================================================================
   // Skid buffers
+  // ==========================================================================
+
   assign port_fragment[SP]   = '{ext: ret_sp_ext, half: ret_sp_half, destination: ret_sp_reg, warp: ret_sp_warp, mask: ret_sp_mask, data: ret_sp_data};
   assign port_fragment[HIT]  = '{ext: ret_hit_ext, half: ret_hit_half, destination: ret_hit_reg, warp: ret_hit_warp, mask: ret_hit_mask, data: ret_hit_data};
   assign port_fragment[FILL] = '{ext: ret_fill_ext, half: ret_fill_half, destination: ret_fill_reg, warp: ret_fill_warp, mask: ret_fill_mask, data: ret_fill_data};
@@ -169,6 +172,10 @@ module wb_router (
       head[s] = {head_control[s], head_payload[s]};
     end
   end
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
 
   // Bank decode
   always_comb begin
@@ -262,9 +269,10 @@ module wb_router (
     head_pop[FILL] = head_pop[FILL] | config_take;
   end
 
-  // Launch registers
-  // Extension 7 reaches a slice only from the scratchpad and hit streams,
-  // where it means a word, so it is launched as 0.
+  // ==========================================================================
+  // Launch registers and drop muxes
+  // ==========================================================================
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
       if (!reset_local_n) begin
@@ -275,6 +283,8 @@ module wb_router (
     end
   end
 
+  // Extension 7 reaches a slice only from the scratchpad and hit streams,
+  // where it means a word, so it is launched as 0.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       launch_fragment[s]     = head[s];
@@ -286,7 +296,7 @@ module wb_router (
     launch_fragment_q <= launch_fragment;
   end
 
-  // Drop muxes
+  // Drop muxes, one a slice column
   for (genvar b = 0; b < 8; b++) begin : g_drop
     wb_drop #(
       .WIDTH (FRAGMENT_BITS)
@@ -305,7 +315,10 @@ module wb_router (
     assign slice_ext[b]  = drop_fragment[b].ext;
   end
 
+  // ==========================================================================
   // Credits
+  // ==========================================================================
+
   // The returned pulse is registered here first because it crosses the spine.
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
@@ -338,7 +351,10 @@ module wb_router (
     end
   end
 
-  // Configuration registers
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
       for (int b = 0; b < 8; b++) begin
@@ -377,7 +393,10 @@ module wb_router (
     return value;
   endfunction
 
-  // Quiesced and empty
+  // ==========================================================================
+  // Quiesce for MBIST
+  // ==========================================================================
+
   always_comb begin
     credits_home = 1'b1;
     for (int b = 0; b < 8; b++) begin
@@ -397,7 +416,10 @@ module wb_router (
 
   assign idle = idle_q;
 
+  // ==========================================================================
   // Invariants
+  // ==========================================================================
+
   for (genvar b = 0; b < 8; b++) begin : g_credit_check
     credit_bound : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) credit_count_q[b] <= CREDITS);
     credit_flag  : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) credit_available_q[b] == (credit_count_q[b] != 7'd0));

@@ -18,21 +18,23 @@ module wb_skid #(
   input  logic                           head_pop
 );
 
-  localparam int PAYLOAD_WIDTH = WIDTH - CONTROL_WIDTH;
+  localparam int PAYLOAD_WIDTH  = WIDTH - CONTROL_WIDTH;
+  localparam int GROUP_WIDTH    = 64;
+  localparam int PAYLOAD_GROUPS = (PAYLOAD_WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
-  logic [WIDTH-1:0] entry_0;
-  logic [WIDTH-1:0] entry_1;
-  logic [1:0]       entry_valid;
-  logic [1:0]       entry_valid_next;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic             control_pointer;
-  logic             ready_q;
-  logic             push;
-  logic             load_0;
-  logic             load_1;
-  logic             entry_clk_0;
-  logic             entry_clk_1;
+  logic [WIDTH-1:0]          entry_0;
+  logic [WIDTH-1:0]          entry_1;
+  logic [1:0]                entry_valid;
+  logic [1:0]                entry_valid_next;
+  logic                      write_pointer;
+  logic                      control_pointer;
+  logic [PAYLOAD_GROUPS-1:0] payload_pointer;
+  logic                      ready_q;
+  logic                      push;
+  logic                      load_0;
+  logic                      load_1;
+  logic                      entry_clk_0;
+  logic                      entry_clk_1;
 
   // Entry clocks
   // The free entry loads the port on every cycle in which ready is high,
@@ -67,25 +69,27 @@ module wb_skid #(
   // Occupancy
   assign push = in_valid & ready_q;
 
-  assign entry_valid_next[0] = (push & ~write_pointer) | (entry_valid[0] & ~(head_pop & ~read_pointer));
-  assign entry_valid_next[1] = (push & write_pointer) | (entry_valid[1] & ~(head_pop & read_pointer));
+  assign entry_valid_next[0] = (push & ~write_pointer) | (entry_valid[0] & ~(head_pop & ~control_pointer));
+  assign entry_valid_next[1] = (push & write_pointer) | (entry_valid[1] & ~(head_pop & control_pointer));
 
   // Ready falls one edge ahead of the local reset, so that no transfer
   // takes place at the edge at which the buffer is cleared.
-  // The control pointer is a copy of the read pointer. It selects only the
-  // few head bits that arbitration reads, away from the payload's fanout.
+  // The read pointer is kept in copies that each select at most 64 head
+  // bits, so that arbitration and configuration do not wait on one
+  // pointer's fanout. The control copy serves the fields that arbitration
+  // reads.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid     <= 2'b00;
       write_pointer   <= 1'b0;
-      read_pointer    <= 1'b0;
       control_pointer <= 1'b0;
+      payload_pointer <= '0;
       ready_q         <= 1'b0;
     end else begin
       entry_valid     <= entry_valid_next;
       write_pointer   <= write_pointer ^ push;
-      read_pointer    <= read_pointer ^ head_pop;
       control_pointer <= control_pointer ^ head_pop;
+      payload_pointer <= payload_pointer ^ {PAYLOAD_GROUPS{head_pop}};
       ready_q         <= reset_ahead_n & ~&entry_valid_next;
     end
   end
@@ -95,10 +99,15 @@ module wb_skid #(
   // Head
   assign head_valid   = |entry_valid;
   assign head_control = control_pointer ? entry_1[WIDTH-1 -: CONTROL_WIDTH] : entry_0[WIDTH-1 -: CONTROL_WIDTH];
-  assign head_payload = read_pointer ? entry_1[PAYLOAD_WIDTH-1:0] : entry_0[PAYLOAD_WIDTH-1:0];
+
+  always_comb begin
+    for (int i = 0; i < PAYLOAD_WIDTH; i++) begin
+      head_payload[i] = payload_pointer[i / GROUP_WIDTH] ? entry_1[i] : entry_0[i];
+    end
+  end
 
   // Invariants
   pop_needs_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_pop |-> head_valid);
-  pointers_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) control_pointer == read_pointer);
+  pointers_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) payload_pointer == {PAYLOAD_GROUPS{control_pointer}});
 
 endmodule

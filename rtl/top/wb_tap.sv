@@ -90,7 +90,10 @@ module wb_tap (
   // TAP reset, held off in test mode
   assign reset_n = trst_n | test_mode;
 
+  // ==========================================================================
   // Crossings from clk
+  // ==========================================================================
+
   wb_sync u_done_sync (
     .clk      (tck),
     .async_in (mbist_done),
@@ -105,7 +108,11 @@ module wb_tap (
     .sync_out (overflow_synced)
   );
 
-  // Data register capture
+  // ==========================================================================
+  // Data registers
+  // ==========================================================================
+
+  // Capture
   always_comb begin
     dr_capture = 73'd0;
     case (regs.instruction)
@@ -124,7 +131,7 @@ module wb_tap (
     endcase
   end
 
-  // Data register shift, TDI entering at the selected register's length
+  // Shift, TDI entering at the selected register's length
   always_comb begin
     dr_shifted = {1'b0, regs.dr_shift[72:1]};
     case (regs.instruction)
@@ -143,13 +150,17 @@ module wb_tap (
     endcase
   end
 
+  // ==========================================================================
   // MBIST request and status
-  // A start that finds the previous run's done still high waits until done
-  // is seen low, so that the rise of the new run's done is not missed.
+  // ==========================================================================
+
   assign start_update = (regs.state == UPDATE_DR) & (regs.instruction == MBIST_START) & regs.dr_shift[0];
   assign copy         = regs.request & done_synced & ~regs.done_seen;
 
+  // ==========================================================================
   // Next state
+  // ==========================================================================
+
   always_comb begin
     regs_next = regs;
 
@@ -178,6 +189,8 @@ module wb_tap (
       end
     endcase
 
+    // A start that finds the previous run's done still high waits until done
+    // is seen low, so that the rise of the new run's done is not missed.
     regs_next.done_seen     = done_synced;
     regs_next.start_waiting = (start_update | regs.start_waiting) & done_synced;
     regs_next.request       = ((start_update | regs.start_waiting) & ~done_synced) | (regs.request & ~copy);
@@ -189,7 +202,10 @@ module wb_tap (
     end
   end
 
-  // Registers with the scan mux
+  // ==========================================================================
+  // Registers and scan segment
+  // ==========================================================================
+
   // The segment runs from scan_in through every field below the controller
   // state, then through the falling-edge TDO register, and ends with the
   // controller state. Both ends are then rising-edge registers, so that the
@@ -206,7 +222,10 @@ module wb_tap (
     end
   end
 
+  // ==========================================================================
   // TDO on the falling edge
+  // ==========================================================================
+
   always_comb begin
     case (regs.state)
       SHIFT_DR: begin
@@ -235,7 +254,10 @@ module wb_tap (
   assign scan_out      = regs[REG_BITS-1];
   assign mbist_request = regs.request;
 
+  // ==========================================================================
   // Controller transitions
+  // ==========================================================================
+
   function automatic tap_state_t advance(tap_state_t state, logic mode_select);
     case (state)
       TEST_LOGIC_RESET: return mode_select ? TEST_LOGIC_RESET : RUN_IDLE;
