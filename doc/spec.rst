@@ -33,7 +33,7 @@ Core clock                     ``clk``, 1.0 ns (10 ns in scan shift)
 Test clock                     ``tck``, 20 ns, asynchronous to ``clk``
 Slices                         8, one a register bank
 Macros                         72 ``fakeregfile_64x64`` (9 a slice)
-Completion-tracker entries     ``TRACKER_ENTRIES`` a slice (section 4.6)
+Completion-tracker entries     96 a slice (``TRACKER_ENTRIES``, section 4.6)
 Sustained throughput           at least 2.4 fragments a cycle (section 6)
 ALU result latency             3 cycles, fixed
 Bypassed load latency          5 cycles, without contention
@@ -241,8 +241,12 @@ The overflow flag is cleared only by the core reset.
 
 ``TRACKER_ENTRIES`` is a parameter of ``wb_slice`` from 32 to 96, 64 planned.
 It is set after the first synthesis so that eight slices and the top come
-nearest 194,000 placed cells. The chosen value and its figures are recorded in
-the run records; its value in the RTL is the one in force.
+nearest 194,000 placed cells. The first synthesis gave 10,167 cells at 64
+entries and 11,977 at 96, about 57 cells an entry, so even the largest
+accepted size leaves the total well below 194,000. The size is therefore 96,
+the top of the accepted range, which also gives the schedulers the most
+outstanding registers a bank. The figures are in the run record of the
+tracker sizing.
 
 4.7 MBIST engine
 ----------------

@@ -2,7 +2,7 @@
 // wb_slice.sv    writeback slice of one register bank
 // ----------------------------------------------------------------------------
 module wb_slice #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,
