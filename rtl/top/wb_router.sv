@@ -70,6 +70,7 @@ module wb_router (
   localparam int PAYLOAD_BITS  = FRAGMENT_BITS - CONTROL_BITS;
 
   logic                              reset_local_n;
+  logic                              quiesce_q;
   fragment_t [2:0]                   port_fragment;
   logic      [2:0]                   head_valid;
   logic      [2:0][CONTROL_BITS-1:0] head_control;
@@ -104,6 +105,15 @@ module wb_router (
   // Local reset
   always_ff @(posedge clk) begin
     reset_local_n <= rst_n;
+  end
+
+  // Quiesce from MBIST control, registered here because it crosses the die
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      quiesce_q <= 1'b0;
+    end else begin
+      quiesce_q <= quiesce;
+    end
   end
 
   // ==========================================================================
@@ -186,7 +196,7 @@ module wb_router (
 
   // Configuration packet at the fill head
   assign config_valid = head_valid[FILL] & (head[FILL].ext == EXT_CONFIG);
-  assign config_take  = config_valid & ~quiesce;
+  assign config_take  = config_valid & ~quiesce_q;
 
   // Head ages
   // Whether a head is aged, and which of two heads is older, are registered
@@ -238,7 +248,7 @@ module wb_router (
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int s = 0; s < 3; s++) begin
-        request[b][s] = head_valid[s] & ~quiesce & credit_available_q[b] & (head_bank[s] == 3'(b));
+        request[b][s] = head_valid[s] & ~quiesce_q & credit_available_q[b] & (head_bank[s] == 3'(b));
       end
       request[b][FILL] = request[b][FILL] & ~config_valid;
     end
@@ -397,6 +407,9 @@ module wb_router (
   // Quiesce for MBIST
   // ==========================================================================
 
+  // Idle needs the registered quiesce of the cycle before, so that it never
+  // reports credits counted ahead of the last launch.
+
   always_comb begin
     credits_home = 1'b1;
     for (int b = 0; b < 8; b++) begin
@@ -410,7 +423,7 @@ module wb_router (
     if (!reset_local_n) begin
       idle_q <= 1'b0;
     end else begin
-      idle_q <= quiesce & credits_home & ~|launch_grant_q;
+      idle_q <= quiesce_q & credits_home & ~|launch_grant_q;
     end
   end
 
