@@ -13,3 +13,8 @@ proc hook_after_constraints {} {
 proc hook_end_checks {names} {
     check_run $names
 }
+
+# Routing layers of named nets, which the router and the repairs keep to
+proc hook_net_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
