@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# rules.mk    make targets of the top level nemunas_wb
+# ----------------------------------------------------------------------------
+
+TOP          := nemunas_wb
+TOP_BUILD    := build/$(TOP)
+TOP_DESIGN   := designs/$(TOP).json
+TOP_SDC_DIR  := constraints/$(TOP)
+TOP_FLOW     := flow/$(TOP)
+
+# Sources
+# The slice's RTL is read only for its ports: it stays a black box.
+ifneq ($(wildcard $(TOP_DESIGN)),)
+TOP_RTL := $(shell python3 scripts/design_files.py $(TOP_DESIGN))
+else
+TOP_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
+endif
+
+# Slice views: the placed slice's abstract and timing models, which the
+# slice's rules make. TOP_SLICE_VIEWS may name another folder with the same
+# four files.
+TOP_SLICE       := wb_slice
+TOP_SLICE_VIEWS ?= build/$(TOP_SLICE)/views
+TOP_SLICE_LEF   := $(TOP_SLICE_VIEWS)/$(TOP_SLICE).lef
+top_slice_lib    = $(TOP_SLICE_VIEWS)/$(TOP_SLICE)_$(shell echo $(1) | tr A-Z a-z).lib
+TOP_SLICE_FILES := $(TOP_SLICE_LEF) $(foreach corner,SS TT FF,$(call top_slice_lib,$(corner)))
+
+TOP_SDC_FILES := $(wildcard $(TOP_SDC_DIR)/*.sdc)
+TOP_FLOW_SDC  := $(TOP_SDC_DIR)/func.sdc
+
+# Synthesis times the capture mode. Its timer passes both clocks through the
+# test clock mux whatever test_mode holds, and capture, where clk drives the
+# tck domain, is the mode that matches that.
+TOP_SYNTH_SDC := $(TOP_SDC_DIR)/capture.sdc
+
+# The TAP's registers reset asynchronously and TDO changes on the falling
+# edge, so the top keeps those flops that the slice bars.
+TOP_DONT_USE_SYNTH := $(filter-out DFFASRHQN* DFFLQ*,$(KIT_DONT_USE_SYNTH))
+
+# Settings of every layout step of the top. The slice's own steps, which the
+# top's targets may start, set their FLOW_* values for themselves, and the
+# slice views go by names of the top's own.
+$(TOP_BUILD)/%: export FLOW_BLOCK     := $(TOP)
+$(TOP_BUILD)/%: export FLOW_BUILD     := $(TOP_BUILD)
+$(TOP_BUILD)/%: export FLOW_SDC       := $(TOP_FLOW_SDC)
+$(TOP_BUILD)/%: export FLOW_NETLIST   := $(TOP_BUILD)/1_synth.v
+$(TOP_BUILD)/%: export FLOW_SETTINGS  := $(TOP_FLOW)/setup.tcl
+$(TOP_BUILD)/%: export TOP_SLICE_LEF  := $(TOP_SLICE_LEF)
+$(TOP_BUILD)/%: export TOP_SLICE_LIB_SS := $(call top_slice_lib,SS)
+$(TOP_BUILD)/%: export TOP_SLICE_LIB_TT := $(call top_slice_lib,TT)
+$(TOP_BUILD)/%: export TOP_SLICE_LIB_FF := $(call top_slice_lib,FF)
+
+$(TOP_BUILD):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_synth.key: FORCE $(TOP_SLICE_FILES) $(MACRO_VIEWS) | $(TOP_BUILD)
+	@scripts/stage_key.sh $@ $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl \
+	  $(call top_slice_lib,SS) '$(call kit_libs,SS)' '$(TOP_DONT_USE_SYNTH)'
+
+$(TOP_BUILD)/1_synth.v: private SYNTH_TOP        = $(TOP)
+$(TOP_BUILD)/1_synth.v: private SYNTH_FILES      = $(TOP_RTL)
+$(TOP_BUILD)/1_synth.v: private SYNTH_PARAMS     =
+$(TOP_BUILD)/1_synth.v: private SYNTH_LIBS       = $(call kit_libs,SS) $(call top_slice_lib,SS)
+$(TOP_BUILD)/1_synth.v: private SYNTH_SDC        = $(TOP_SYNTH_SDC)
+$(TOP_BUILD)/1_synth.v: private SYNTH_SDC_DIR    = /opt/signoff
+$(TOP_BUILD)/1_synth.v: private SYNTH_DONT_USE   = $(TOP_DONT_USE_SYNTH)
+$(TOP_BUILD)/1_synth.v: private SYNTH_BLACKBOXES = $(TOP_SLICE)
+$(TOP_BUILD)/1_synth.v: private SYNTH_PORT_BUFFERS = no
+$(TOP_BUILD)/1_synth.v: private SYNTH_NETLIST    = $(TOP_BUILD)/1_synth.v
+$(TOP_BUILD)/1_synth.v: private SYNTH_STAGES     = $(TOP_BUILD)/1_synth_stages
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.key
+	rm -rf $(SYNTH_STAGES)
+	$(call synthesize,$(TOP_BUILD)/1_synth.log)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each key holds the content of the stage's inputs: the netlist for the
+# floorplan, the key of the stage before for the others.
+
+TOP_COMMON := $(wildcard flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC_FILES) \
+  tools/tools.mk $(wildcard $(PNR_HOOKS)) flow/lib/asap7.mk $(TOP_SLICE_FILES)
+
+$(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.v FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/3_pdn.key: $(TOP_BUILD)/2_floorplan.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/4_place.key: $(TOP_BUILD)/3_pdn.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/place.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
+	$(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
+
+$(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/3_pdn.def &: $(TOP_BUILD)/3_pdn.key $(TOP_BUILD)/2_floorplan.odb
+	$(call pnr,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/3_pdn.log)
+
+$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v &: \
+  $(TOP_BUILD)/4_place.key $(TOP_BUILD)/3_pdn.odb
+	$(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/4_place.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: synth-top floorplan-top place-top early-top check-top
+
+synth-top: $(TOP_BUILD)/1_synth.v
+floorplan-top: $(TOP_BUILD)/3_pdn.odb
+place-top: $(TOP_BUILD)/4_place.odb
+
+# Constraints and taps before routing, on the placed DEF
+early-top: $(TOP_BUILD)/4_place.def
+	signoff run signoff/$(TOP).toml --early $<
+
+# Outline, slices, pins, regions and the drop muxes against the settings
+check-top: $(TOP_BUILD)/4_place.def
+	python3 scripts/check_top.py --def $< --settings $(TOP_FLOW)/setup.tcl --slice-lef $(TOP_SLICE_LEF)

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# setup.tcl    layout settings of nemunas_wb, by stage
+# ----------------------------------------------------------------------------
+# Plain 'set NAME VALUE' lines, which scripts/check_top.py reads too.
+# Lengths in um.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Slices: two rows of four about the spine, sized from the slice's own LEF
+set slice_master            wb_slice
+set slice_pattern           {^u_slice_([0-7])$}
+set slice_columns           4
+set slice_north_orient      R0
+set slice_south_orient      MX
+set slice_channel           4.0
+set slice_channel_max       10.0
+
+# Bands around the slices
+set head_width              30.0
+set east_width              12.0
+set spine_height            76.0
+set strip_height            2.7
+
+# Slice origins on whole sites and M5 tracks (0.054 and 0.048 um)
+set slice_x_grid            0.432
+
+# Rows: none within this of a slice; pieces shorter than a tap's reach go,
+# so the channels between slices keep no cells
+set slice_halo_x            1.08
+set slice_halo_y            0.54
+set tap_distance            40.0
+set tap_row_min_width       14.0
+
+# Regions: the router in the west head; release registers, TAP and MBIST
+# control in the east column; each slice's drop muxes in a band along its
+# spine edge, which leaves the middle of the spine to the repeaters
+set head_patterns           {u_router.*}
+set east_patterns           {u_release.* u_tap.* u_mbist_ctrl.*}
+set drop_band               8.1
+
+# Pins: ALU and bank ports on the layer of the slice pin below them,
+# horizontal pair on the west and east edges
+set pin_horizontal_layers   {M4 M6}
+set pin_depth               0.5
+set pin_edge_margin         2.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M1 and M2 rails follow the rows; M5 straps tie them to M6 straps in the
+# top's own bands. M7 straps cross the slices onto their M6 pins, and an
+# M8 and M9 mesh carries both nets to the bumps.
+set pdn_rail_width          0.018
+set pdn_m5_width            0.12
+set pdn_m5_pitch            10.8
+set pdn_m5_offset           2.0
+set pdn_m6_width            0.288
+set pdn_m6_pitch            20.0
+set pdn_m6_offset           4.0
+set pdn_m7_width            0.544
+set pdn_m7_pitch            10.0
+set pdn_m7_offset           1.0
+set pdn_m8_width            1.6
+set pdn_m8_pitch            25.0
+set pdn_m8_offset           3.0
+set pdn_m9_width            1.6
+set pdn_m9_pitch            25.0
+set pdn_m9_offset           3.0
+
+# Via cut pitches above M6, which the kit's rules need
+set pdn_m6_m7_cut_pitch     {0.34 0.08}
+set pdn_m8_m9_cut_pitch     0.114
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_bottom_layer      M2
+set route_top_layer         M7
+set route_clock_bottom      M4
+
+# The slices' hold outputs run to the east edge on the upper horizontal pair
+set hold_nets_pattern       hold_alu*
+set hold_layers             M4-M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density           0.55
+set place_seed              1
+
+# One buffer a port, small enough for the strips; repair sizes it up
+set port_buffer_cell        BUFx2_ASAP7_75t_L
+
+# Nets with more pins than this (the clocks before their trees) join no
+# clusters when repair cells are given to the regions
+set cluster_net_limit       1000
