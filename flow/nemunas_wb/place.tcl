@@ -15,10 +15,9 @@ set hold_nets [get_nets -of_objects [get_ports $hold_nets_pattern]]
 run_hook net_layers $hold_nets $hold_layers
 
 # Cells outside every group that connect only to each other form clusters
-# (a buffer tree, a port buffer). A cluster whose other connections all lie
-# in one group, ports aside, joins that group, so that legalizing keeps it
-# inside; a cluster between groups, such as a spine bus's repeaters, stays
-# free. The clock nets, which reach everything before the tree, are left out
+# (a buffer tree, say). A cluster whose other connections, ports included,
+# all lie in one group joins that group, so that legalizing keeps it inside;
+# a cluster between groups, such as a spine bus's repeaters, stays free. The clock nets, which reach everything before the tree, are left out
 # by their size.
 proc find_root {parents name} {
     upvar $parents parent
@@ -27,6 +26,25 @@ proc find_root {parents name} {
         set name $parent($name)
     }
     return $name
+}
+
+# A port's buffer joins the group whose box holds the port
+proc join_port_buffers {} {
+    set joined 0
+    foreach bterm [[block] getBTerms] {
+        set home [box_of {*}[centre [$bterm getBBox]]]
+        if {![llength $home] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+                [lindex $home 0] addInst $inst
+                incr joined
+            }
+        }
+    }
+    puts "groups: $joined port buffers joined a region"
 }
 
 proc join_groups {} {
@@ -56,6 +74,10 @@ proc join_groups {} {
             } else {
                 lappend groups_here none
             }
+        }
+        foreach bterm [$net getBTerms] {
+            set home [box_of {*}[centre [$bterm getBBox]]]
+            lappend groups_here [expr {[llength $home] ? [[lindex $home 0] getName] : "none"}]
         }
         if {![llength $free_here]} {
             continue
@@ -177,6 +199,7 @@ save_stage 4_global
 # and scan_en are held by case analysis, so repair buffers their trees.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+join_port_buffers
 repair_design -case_ports
 join_groups
 clear_regions

@@ -105,14 +105,27 @@ $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v &: \
 	$(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/4_place.log)
 
 # ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# OpenROAD draws the placed DEF; half the size and 32 colours keep the file
+# small enough to commit.
+
+$(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.def $(TOP_FLOW)/image.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$(@:.png=_full.png) TOP_SLICE_LEF=$(TOP_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(TOP_FLOW)/image.tcl >$(@:.png=_image.log) 2>&1 \
+	  || { tail -20 $(@:.png=_image.log); exit 1; }
+	magick $(@:.png=_full.png) -resize 50% -colors 32 -define png:compression-level=9 $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top early-top check-top
+.PHONY: synth-top floorplan-top place-top early-top check-top image-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
+image-top: $(TOP_BUILD)/4_place.png
 
 # Constraints and taps before routing, on the placed DEF
 early-top: $(TOP_BUILD)/4_place.def
