@@ -80,18 +80,21 @@ puts [format "floorplan: pin channels %.3f um" $macro_pin_channel]
 
 # Blocks of the row from west to east. A data pair faces its pin channel,
 # and the tag macro has a channel of its own on its west side. Each block
-# wants its centre under its lanes: pair p under lanes 4p to 4p+3.
+# wants its centre under its lanes: pair p under lanes 4p to 4p+3. The back
+# gap stands only where two macro backs meet, so not ahead of the first pair
+# or of the tag block, whose channel meets the back of data macro 3.
 set lane_width [expr {$core_width / $lane_count}]
 set pair_width [expr {2 * $macro_width + $macro_pin_channel}]
 set tag_width  [expr {$macro_pin_channel + $macro_width}]
 set blocks {}
 foreach pair {0 1 tag 2 3} {
+    set lead [expr {$pair in {0 tag} ? 0.0 : $macro_back_gap}]
     if {$pair eq "tag"} {
         set want [expr {$core_x + $core_width / 2 - $macro_width / 2 - $macro_pin_channel}]
-        lappend blocks [list tag $tag_width $want]
+        lappend blocks [list tag $tag_width $want $lead]
     } else {
         set centre [expr {$core_x + (4 * $pair + 2) * $lane_width}]
-        lappend blocks [list $pair $pair_width [expr {$centre - $pair_width / 2}]]
+        lappend blocks [list $pair $pair_width [expr {$centre - $pair_width / 2}] $lead]
     }
 }
 
@@ -108,15 +111,16 @@ foreach block_entry $blocks {
         if {![llength $clusters]} {
             break
         }
+        set lead [lindex $members 0 3]
         lassign [lindex $clusters end] last_members last_width last_sum last_count
         set last_start [expr {max($core_x, min($last_sum / $last_count, \
             $core_x + $core_width - $last_width))}]
-        if {$last_start + $last_width + $macro_back_gap <= $start} {
+        if {$last_start + $last_width + $lead <= $start} {
             break
         }
         set cluster [list [concat $last_members $members] \
-            [expr {$last_width + $macro_back_gap + $width}] \
-            [expr {$last_sum + $sum - $count * ($last_width + $macro_back_gap)}] \
+            [expr {$last_width + $lead + $width}] \
+            [expr {$last_sum + $sum - $count * ($last_width + $lead)}] \
             [expr {$last_count + $count}]]
         set clusters [lrange $clusters 0 end-1]
     }
@@ -128,8 +132,11 @@ foreach cluster $clusters {
     lassign $cluster members width sum count
     set x [expr {max($core_x, min($sum / $count, $core_x + $core_width - $width))}]
     foreach member $members {
+        if {$member ne [lindex $members 0]} {
+            set x [expr {$x + [lindex $member 3]}]
+        }
         dict set block_x [lindex $member 0] $x
-        set x [expr {$x + [lindex $member 1] + $macro_back_gap}]
+        set x [expr {$x + [lindex $member 1]}]
     }
 }
 set row_end [expr {[dict get $block_x 3] + $pair_width}]

@@ -15,12 +15,15 @@ set floorplan_core_margin   1.08
 
 # Macro row across the middle. Pin channels take what the row leaves, up to
 # 10 um; under 6 um the 288 pins of a pair could not leave their channel.
+# Macro backs stand 1.08 um apart where they meet. Flush, a core over 117 um
+# wide (96 tracker entries) pushes data macros 2 and 5 more than a lane off
+# their lanes; the gap draws them 0.43 um inward.
 set macro_master            fakeregfile_64x64
 set macro_data_pattern      {u_buffer[./]u_sram_d([0-7])[./]u_macro}
 set macro_tag_pattern       {u_buffer[./]u_sram_tag[./]u_macro}
 set macro_pin_channel_max   10.0
 set macro_pin_channel_min   6.0
-set macro_back_gap          0.0
+set macro_back_gap          1.08
 set macro_west_orient       R180
 set macro_east_orient       MX
 set macro_tag_orient        MX
