@@ -18,3 +18,18 @@ proc hook_end_checks {names} {
 proc hook_net_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
+
+# Limits of the clock tree builder: all skew (routing's share included) and
+# the slew at register clock pins, in the library's time unit
+proc hook_cts_limits {skew slew} {
+    return [list -max_skew $skew -max_slew $slew]
+}
+
+# Repair options of an ECO on a routed database: setup repair changes few
+# cells at a time, and hold repair pads only the ends that miss
+proc hook_eco_repair {kind} {
+    if {$kind eq "setup"} {
+        return -few_cells
+    }
+    return -hold_missed_only
+}
