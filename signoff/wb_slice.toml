@@ -4,7 +4,8 @@ design = "designs/wb_slice.json"
 
 [files]
 synth = "build/wb_slice/1_synth.v"
-def = "build/wb_slice/5_place.def"
+def = "build/wb_slice/6_final.def"
+gds = "build/wb_slice/6_final.gds"
 
 # Modes: the first is the main one
 [[mode]]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl    LEF abstract of a placed block
+# abstract.tcl    LEF abstract of a placed or routed block
 # ----------------------------------------------------------------------------
 
 source flow/lib/setup.tcl

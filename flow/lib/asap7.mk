@@ -7,6 +7,8 @@ KIT_LIB_DIR  := $(KIT_DIR)/lib/NLDM
 KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_TRACKS   := $(KIT_DIR)/openRoad/make_tracks.tcl
 KIT_RC       := $(KIT_DIR)/setRC.tcl
+KIT_RCX      := $(KIT_DIR)/rcx_patterns.rules
+KIT_LAYOUT   := $(KIT_DIR)/KLayout/asap7.lyt
 KIT_SITE     := asap7sc7p5t
 
 # Threshold flavours: LVT first, so that it gives flops, ties and taps
@@ -14,6 +16,7 @@ KIT_VTS      := LVT SLVT
 KIT_VT_TAGS  := L SL
 
 KIT_CELL_LEFS := $(foreach tag,$(KIT_VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_CELL_GDS  := $(foreach tag,$(KIT_VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 # $(call kit_libs,CORNER) gives the standard-cell Liberty of SS, TT or FF
 kit_libs = $(foreach vt,$(KIT_VTS),\
@@ -49,7 +52,7 @@ KIT_SCAN_SWAP := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 KIT_TAP_CELL  := TAPCELL_ASAP7_75t_L
 
 # Layout scripts read these from the environment
-export KIT_TECH_LEF KIT_TRACKS KIT_RC KIT_SITE KIT_TAP_CELL KIT_SCAN_SWAP
+export KIT_TECH_LEF KIT_TRACKS KIT_RC KIT_RCX KIT_SITE KIT_TAP_CELL KIT_SCAN_SWAP
 export KIT_CELL_LEFS := $(KIT_CELL_LEFS)
 export KIT_LIBS_SS   := $(call kit_libs,SS)
 export KIT_LIBS_TT   := $(call kit_libs,TT)

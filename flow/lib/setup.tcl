@@ -46,13 +46,29 @@ proc read_kit {corner} {
     }
 }
 
+# Several corners in one session, named ss, tt or ff, for the repairs that
+# must see slow setup and fast hold at once
+proc read_kit_corners {corners} {
+    define_corners {*}[string tolower $corners]
+    read_lef [env_value KIT_TECH_LEF]
+    foreach lef [concat [env_value KIT_CELL_LEFS] [env_value MACRO_LEFS]] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib [concat [env_value KIT_LIBS_$corner] [env_value MACRO_LIBS_$corner]] {
+            read_liberty -corner [string tolower $corner] $lib
+        }
+    }
+}
+
 # Wire values for estimates
-# Signals take the mid-stack layers that carry the long data wires, and the
-# clock the upper pair, where its trunks will run.
+# Signals take the mid-stack layers that carry the long data wires. The
+# clock takes M5 alone: the kit's own clock value (51 ohm/um) is well above
+# M5's 19 ohm/um and builds a deeper tree than routing needs.
 proc set_wire_values {} {
     source [env_value KIT_RC]
     set_wire_rc -signal -layers {M4 M5}
-    set_wire_rc -clock -layers {M6 M5}
+    set_wire_rc -clock -layer M5
 }
 
 # A name in the constraints that matches nothing stops the run
@@ -73,13 +89,27 @@ proc read_constraints {{sdc ""}} {
     run_hook after_constraints
 }
 
-proc load_stage {stage {corner ""}} {
-    if {$corner eq ""} {
-        set corner $::flow_corner
+# A stage after the clock tree sets ::clock_tree_built first, so that the
+# port delays count from the tree's mean arrival
+proc load_stage {stage {corners ""}} {
+    if {$corners eq ""} {
+        set corners $::flow_corner
     }
-    read_kit $corner
+    if {[llength $corners] > 1} {
+        read_kit_corners $corners
+    } else {
+        read_kit $corners
+    }
     read_db $::build_dir/$stage.odb
     read_constraints
+}
+
+# Parasitics of the routed wires by the kit's extraction rules (one set for
+# every corner), kept as SPEF, which is how the timer takes them
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file [env_value KIT_RCX]
+    write_spef $spef
+    read_spef $spef
 }
 
 # ----------------------------------------------------------------------------

@@ -93,26 +93,67 @@ $(SLICE_BUILD)/5_place.odb $(SLICE_BUILD)/5_place.def $(SLICE_BUILD)/5_place.v &
 	$(call pnr,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/5_place.log,$(SLICE_PLACE_THREADS),$(SLICE_PLACE_CPUS))
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# ----------------------------------------------------------------------------
+# The stages after placement, on the same eight threads. The final stage
+# (6_final) is the ECO's routed database, which sign-off and the views read.
+
+$(SLICE_BUILD)/6_1_cts.key: $(SLICE_BUILD)/5_place.key FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/6_2_groute.key: $(SLICE_BUILD)/6_1_cts.key FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/groute.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/6_3_route.key: $(SLICE_BUILD)/6_2_groute.key FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/route.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/6_final.key: $(SLICE_BUILD)/6_3_route.key FORCE
+	@scripts/stage_key.sh $@ $< $(SLICE_FLOW)/eco.tcl $(SLICE_COMMON)
+
+$(SLICE_BUILD)/6_1_cts.odb $(SLICE_BUILD)/6_1_cts.def &: $(SLICE_BUILD)/6_1_cts.key $(SLICE_BUILD)/5_place.odb
+	$(call pnr,$(SLICE_FLOW)/cts.tcl,$(SLICE_BUILD)/6_1_cts.log,$(SLICE_PLACE_THREADS),$(SLICE_PLACE_CPUS))
+
+$(SLICE_BUILD)/6_2_groute.odb: $(SLICE_BUILD)/6_2_groute.key $(SLICE_BUILD)/6_1_cts.odb
+	$(call pnr,$(SLICE_FLOW)/groute.tcl,$(SLICE_BUILD)/6_2_groute.log,$(SLICE_PLACE_THREADS),$(SLICE_PLACE_CPUS))
+
+$(SLICE_BUILD)/6_3_route.odb $(SLICE_BUILD)/6_3_route.def &: $(SLICE_BUILD)/6_3_route.key $(SLICE_BUILD)/6_2_groute.odb
+	$(call pnr,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/6_3_route.log,$(SLICE_PLACE_THREADS),$(SLICE_PLACE_CPUS))
+
+$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef &: \
+  $(SLICE_BUILD)/6_final.key $(SLICE_BUILD)/6_3_route.odb
+	$(call pnr,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/6_final.log,$(SLICE_PLACE_THREADS),$(SLICE_PLACE_CPUS))
+
+# GDS: the routed DEF merged with the cells' layouts by KLayout. The
+# register-file macro has no layout in the kit and stays an empty cell.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def scripts/stream_gds.py
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $< --tech $(KIT_LAYOUT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEF) --gds $(KIT_CELL_GDS) \
+	  --allow-empty '$(MACRO_NAME)' --out $@ >$(@:.gds=_gds.log) 2>&1 || { cat $(@:.gds=_gds.log); exit 1; }
+
+# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 # Each corner's timing model is written in a session of its own, from an SDC
-# without input drivers.
+# without input drivers, on the final routed database and its extraction.
 
 SLICE_VIEWS := $(SLICE_BUILD)/views/$(SLICE).lef \
   $(foreach corner,ss tt ff,$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
 
-$(SLICE_BUILD)/views/%: export FLOW_DB = $(SLICE_BUILD)/5_place.odb
+$(SLICE_BUILD)/views/%: export FLOW_DB = $(SLICE_BUILD)/6_final.odb
+$(SLICE_BUILD)/views/%: export FLOW_SPEF = $(SLICE_BUILD)/6_final.spef
 $(SLICE_BUILD)/views/%: export FLOW_VIEW = $@
 $(SLICE_BUILD)/views/%: export FLOW_VIEW_SDC = $(SLICE_SDC_DIR)/views.sdc
 $(SLICE_BUILD)/views/$(SLICE)_ss.lib: export FLOW_CORNER = SS
 $(SLICE_BUILD)/views/$(SLICE)_tt.lib: export FLOW_CORNER = TT
 $(SLICE_BUILD)/views/$(SLICE)_ff.lib: export FLOW_CORNER = FF
 
-$(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/5_place.odb flow/lib/views.tcl $(SLICE_SDC_DIR)/views.sdc
+$(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/6_final.odb flow/lib/views.tcl $(SLICE_SDC_DIR)/views.sdc
 	mkdir -p $(@D)
 	$(call pnr,flow/lib/views.tcl,$(@:.lib=.log))
 
-$(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/5_place.odb flow/lib/abstract.tcl
+$(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/6_final.odb flow/lib/abstract.tcl
 	mkdir -p $(@D)
 	$(call pnr,flow/lib/abstract.tcl,$(@:.lef=_lef.log))
 
@@ -124,6 +165,13 @@ $(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/5_place.odb flow/lib/abstract.
 
 $(SLICE_BUILD)/5_place.png: $(SLICE_BUILD)/5_place.def flow/lib/image.tcl
 	FLOW_DEF=$< FLOW_IMAGE=$(@:.png=_full.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/image.tcl >$(@:.png=_image.log) 2>&1 \
+	  || { tail -20 $(@:.png=_image.log); exit 1; }
+	magick $(@:.png=_full.png) -colors 32 -define png:compression-level=9 $@
+
+# The routed slice with its signal and clock wires
+$(SLICE_BUILD)/6_final.png: $(SLICE_BUILD)/6_final.def flow/lib/image.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$(@:.png=_full.png) FLOW_IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/lib/image.tcl >$(@:.png=_image.log) 2>&1 \
 	  || { tail -20 $(@:.png=_image.log); exit 1; }
 	magick $(@:.png=_full.png) -colors 32 -define png:compression-level=9 $@
@@ -143,14 +191,24 @@ slice_equiv = $(call equivalence,$(SLICE_BUILD)/equiv_$(1),$(SLICE),$(SLICE_RTL)
   $(SLICE_BUILD)/$(1).equiv.v,$(call kit_libs,SS) $(call macro_lib,SS),$(SLICE_BUILD)/1_synth_stages,\
   scan_out,scan_en=0)
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice early-slice equiv-slice check-slice \
-  image-slice ci-slice ci-slice-equiv ci-slice-check
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice \
+  early-slice equiv-slice check-slice image-slice image-final-slice signoff-slice \
+  ci-slice ci-slice-equiv ci-slice-check
 
 synth-slice: $(SLICE_BUILD)/1_synth.v
 floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
 place-slice: $(SLICE_BUILD)/5_place.odb
+cts-slice: $(SLICE_BUILD)/6_1_cts.odb
+route-slice: $(SLICE_BUILD)/6_3_route.odb
+final-slice: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
 views-slice: $(SLICE_VIEWS)
 image-slice: $(SLICE_BUILD)/5_place.png
+image-final-slice: $(SLICE_BUILD)/6_final.png
+
+# Whole sign-off of the final layout; it takes many minutes and most of the
+# memory, so it runs alone
+signoff-slice: $(SLICE_BUILD)/1_synth.v $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds
+	signoff run signoff/$(SLICE).toml
 
 early-slice: $(SLICE_BUILD)/5_place.def
 	signoff run signoff/$(SLICE).toml --early $<

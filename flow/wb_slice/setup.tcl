@@ -87,6 +87,18 @@ set route_bottom_layer      M2
 set route_top_layer         M6
 set route_clock_bottom      M4
 
+# Global route: each layer's capacity kept back for the detailed router
+set route_layer_adjustment  0.2
+set route_congestion_iterations 100
+set route_end_iterations    64
+
+# Fillers only after routing; decaps carry M1 that can meet routed wires
+set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO: the slack it aims for on extracted wires, in ps
+set eco_setup_margin        0
+set eco_hold_margin         0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -94,6 +106,26 @@ set route_clock_bottom      M4
 set place_density_margin    0.10
 set place_seed              1
 set slvt_max_share          0.32
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Skew and slew in ps at SS. The slew leaves room under the 60 ps that
+# sign-off allows at TT, and the skew keeps port registers near the mean.
+set cts_root_buffer         BUFx12f_ASAP7_75t_L
+set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew            30
+set cts_max_slew            60
+set macro_clock_pin_names   {rclk wclk}
+
+# Repair behind the tree, in ps, at SS and FF together. Every input that
+# reaches a register directly needs about 45 ps of hold at SS (derates on
+# 160 ps of latency, uncertainty and the flop's hold time), so hold repair
+# may add buffers up to 40% of the cell count.
+set repair_setup_margin     10
+set repair_hold_margin      5
+set repair_hold_buffer_percent 40
 
 # ----------------------------------------------------------------------------
 # Checks
