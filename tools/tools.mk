@@ -79,6 +79,24 @@ define simulate
 $(SIM_TOOL) sim $(2) --top $(1) --seed $(or $(4),1) >$(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
+# Checks' runs: $(call simulate_rtl,TOP,FILES,LOG,ARGS[,SECONDS]) and
+# $(call simulate_netlist,TOP,FILES,LOG,ARGS[,SECONDS]). ARGS holds plusargs
+# and +incdir+ folders. A run that outlasts SECONDS fails. A gate netlist
+# runs in four states from X, with the cells' specify blocks off.
+SIM_THREADS ?= 2
+SIM_CPUS    ?= 12-14
+SIM_TIMEOUT ?= 600
+
+define simulate_rtl
+timeout $(or $(5),$(SIM_TIMEOUT)) taskset -c $(SIM_CPUS) $(SIM_TOOL) sim $(2) --top $(1) --seed 1 \
+    --threads $(SIM_THREADS) $(4) >$(3) 2>&1 || { tail -20 $(3); echo "simulation failed or timed out: $(3)"; exit 1; }
+endef
+
+define simulate_netlist
+timeout $(or $(5),$(SIM_TIMEOUT)) taskset -c $(SIM_CPUS) $(SIM_TOOL) sim $(2) --top $(1) --seed 1 -nospecify \
+    --threads $(SIM_THREADS) $(4) >$(3) 2>&1 || { tail -20 $(3); echo "simulation failed or timed out: $(3)"; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
