@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# rules.mk    scan, MBIST, reset and threshold checks of the netlists
+# ----------------------------------------------------------------------------
+# These targets read what the flow has built and start no flow step, so a
+# netlist or layout that is missing fails the check. Each stage can be
+# chosen on the command line (CHECK_SLICE_STAGE=6_final), and each check
+# keeps its results in a folder named after the stage.
+
+CHECKS_BUILD := build/checks
+
+CHECK_SLICE_STAGE ?= 5_place
+CHECK_TOP_STAGE   ?= 4_place
+
+CHECK_SLICE_NETLIST    ?= build/wb_slice/$(CHECK_SLICE_STAGE).v
+CHECK_SLICE_DEF        ?= build/wb_slice/$(CHECK_SLICE_STAGE).def
+CHECK_SLICE_STITCH_LOG ?= build/wb_slice/4_global.log
+CHECK_TOP_NETLIST      ?= build/nemunas_wb/$(CHECK_TOP_STAGE).v
+CHECK_TOP_DEF          ?= build/nemunas_wb/$(CHECK_TOP_STAGE).def
+CHECK_TOP_STITCH_LOG   ?= build/nemunas_wb/$(CHECK_TOP_STAGE).log
+
+# Sources of the top's RTL: the design JSON's list, else the RTL folders
+CHECK_TOP_RTL ?= $(if $(wildcard designs/nemunas_wb.json),\
+  $(shell python3 scripts/design_files.py designs/nemunas_wb.json),\
+  $(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv))
+
+# The threshold limit is the slice's layout setting, for the top too
+CHECK_VT_SETTINGS := flow/wb_slice/setup.tcl
+
+CHECK_CELLS       := $(CHECKS_BUILD)/cells/asap7_cells.v
+CHECK_MACRO_MODEL := tb/models/fakeregfile_64x64.sv
+CHECK_LIBS         = $(call kit_libs,TT)
+CHECK_SIM_MODELS  := $(CHECK_CELLS) $(CHECK_MACRO_MODEL)
+CHECK_INCLUDES    := +incdir+tests/common
+
+# Plusargs added to every run, for example a macro fault that no run
+# expects (CHECK_SIM_ARGS=+mbist_fault=u_sram_d2)
+CHECK_SIM_ARGS ?=
+
+.PHONY: scan-slice scan-top mbist-slice mbist-top reset-x vt-slice vt-top checks-slice
+
+checks-slice: scan-slice mbist-slice reset-x vt-slice
+
+$(CHECK_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py --models $(KIT_DIR)/verilog/stdcell --out $@
+
+# $(call check_inputs,FILES) stops with the first file that is missing
+check_inputs = @for file in $(1); do [ -f $$file ] || { echo "check: no $$file; build it first"; exit 1; }; done
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# $(call scan_check,NAME,TOP,NETLISTS,STITCH_LOG,OPTIONS)
+# Every chain must be within 2% of one length (specification, section 12).
+
+CHECK_SCAN_BALANCE := 0.02
+
+define scan_check
+$(call check_inputs,$(3) $(4))
+@mkdir -p $(CHECKS_BUILD)/$(1)
+python3 scripts/scan_chains.py trace --netlist $(3) --top $(2) --lib $(CHECK_LIBS) \
+  --stitch-log $(4) --balance $(CHECK_SCAN_BALANCE) $(5) --out $(CHECKS_BUILD)/$(1)
+$(call simulate_netlist,scan_shift_tb,$(CHECK_SIM_MODELS) $(3) tests/scan/scan_shift_tb.sv,$(CHECKS_BUILD)/$(1)/shift.log,$(CHECK_INCLUDES) +incdir+$(CHECKS_BUILD)/$(1) $(CHECK_SIM_ARGS))
+set -o pipefail; python3 scripts/scan_chains.py judge --out $(CHECKS_BUILD)/$(1) \
+  --log $(CHECKS_BUILD)/$(1)/shift.log | tee $(CHECKS_BUILD)/$(1)/report.txt
+endef
+
+scan-slice: $(CHECK_CELLS)
+	$(call scan_check,scan-slice/$(CHECK_SLICE_STAGE),wb_slice,$(CHECK_SLICE_NETLIST),$(CHECK_SLICE_STITCH_LOG))
+
+scan-top: $(CHECK_CELLS)
+	$(call scan_check,scan-top/$(CHECK_TOP_STAGE),nemunas_wb,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST),\
+	  $(CHECK_TOP_STITCH_LOG),--top-level)
+
+# ----------------------------------------------------------------------------
+# MBIST
+# ----------------------------------------------------------------------------
+# One clean run and one run a planted fault. A run's name gives the fault
+# that it plants and expects, with dots where the plusarg has commas.
+
+CHECK_MACROS      := $(foreach index,0 1 2 3 4 5 6 7,u_sram_d$(index)) u_sram_tag
+MBIST_SLICE_RUNS  := clean $(CHECK_MACROS)
+MBIST_TOP_RUNS    := clean u_slice_3.u_sram_d5 u_slice_6.u_sram_tag
+MBIST_SLICE_DIR   := $(CHECKS_BUILD)/mbist-slice/$(CHECK_SLICE_STAGE)
+MBIST_TOP_DIR     := $(CHECKS_BUILD)/mbist-top/$(CHECK_TOP_STAGE)
+MBIST_SLICE_LOGS  := $(foreach run,$(MBIST_SLICE_RUNS),$(MBIST_SLICE_DIR)/$(run).log)
+MBIST_TOP_LOGS    := $(foreach run,$(MBIST_TOP_RUNS),$(MBIST_TOP_DIR)/$(run).log)
+
+MBIST_SLICE_FILES  = $(CHECK_SIM_MODELS) $(CHECK_SLICE_NETLIST) tests/mbist/mbist_slice_tb.sv
+MBIST_TOP_FILES    = $(CHECK_SIM_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) tests/mbist/mbist_top_tb.sv
+
+mbist_fault = $(if $(filter clean,$(1)),,+mbist_fault=$(subst .,$(comma),$(1)))
+
+mbist-slice: $(MBIST_SLICE_LOGS)
+	set -o pipefail; python3 scripts/mbist_check.py --level slice $^ | tee $(MBIST_SLICE_DIR)/report.txt
+
+$(MBIST_SLICE_DIR)/%.log: $(CHECK_CELLS) FORCE
+	$(call check_inputs,$(CHECK_SLICE_NETLIST))
+	@mkdir -p $(@D)
+	$(call simulate_netlist,mbist_slice_tb,$(MBIST_SLICE_FILES),$@,$(CHECK_INCLUDES) $(CHECK_SIM_ARGS) $(call mbist_fault,$*))
+
+mbist-top: $(MBIST_TOP_LOGS)
+	set -o pipefail; python3 scripts/mbist_check.py --level top $^ | tee $(MBIST_TOP_DIR)/report.txt
+
+$(MBIST_TOP_DIR)/%.log: $(CHECK_CELLS) FORCE
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST))
+	@mkdir -p $(@D)
+	$(call simulate_netlist,mbist_top_tb,$(MBIST_TOP_FILES),$@,$(CHECK_INCLUDES) $(CHECK_SIM_ARGS) $(call mbist_fault,$*))
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# Four-state RTL of the top; the run must end within a minute. The
+# testbench reports 29 outputs of the top and 8 of each slice.
+
+RESET_FILES = $(CHECK_TOP_RTL) tb/models/icg_cell.sv $(CHECK_MACRO_MODEL) tests/reset/reset_x_tb.sv
+
+reset-x:
+	@mkdir -p $(CHECKS_BUILD)/reset-x
+	$(call simulate_rtl,reset_x_tb,$(RESET_FILES),$(CHECKS_BUILD)/reset-x/reset.log,$(CHECK_INCLUDES) $(CHECK_SIM_ARGS),60)
+	set -o pipefail; python3 scripts/reset_x_check.py --log $(CHECKS_BUILD)/reset-x/reset.log \
+	  --min-outputs 93 | tee $(CHECKS_BUILD)/reset-x/report.txt
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+
+vt-slice:
+	python3 scripts/vt_mix.py --def $(CHECK_SLICE_DEF) --settings $(CHECK_VT_SETTINGS)
+
+vt-top:
+	python3 scripts/vt_mix.py --def $(CHECK_TOP_DEF) --block wb_slice=$(CHECK_SLICE_DEF) \
+	  --settings $(CHECK_VT_SETTINGS)
