@@ -2,3 +2,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-slice-synth,a73391d,slice,synth,4,0,,,,1566.8,10167,synthesis estimate at SS; TRACKER_ENTRIES 64; 3703 registers
 2026-12-20-slice-floorplan,a73391d,slice,floorplan,,,,,,1566.8,10167,core 114.534 x 57.240 um at 56.0%; pin channels 7.859 um
 2026-12-20-slice-place,a73391d,slice,place,41.5,0,-11.0,0.099,,1963.2,12223,placed at SS with ideal clocks; 62.2% utilization; 0.2% SLVT; equivalent to RTL
+2026-12-20-slice-checks,477f690,slice,place,,,,,,,13473,scan 16 chains of 258 and 259 shift exactly; MBIST clean and 9 planted faults each on its macro; 93 outputs known after reset; 0.3% SLVT
