@@ -94,6 +94,14 @@ from = ["u_slice_*"]
 to = ["u_tap.u_overflow_sync.stage1"]
 reason = "each slice's sticky overflow flag into the TAP's two-stage synchronizers"
 
+# TAP inputs in capture, where the TAP runs on clk
+[[crossing]]
+scheme = "other"
+from = ["tms", "tdi"]
+to = ["u_tap.regs"]
+modes = ["capture"]
+reason = "in capture the test clock mux clocks the TAP from clk, and the tester holds tms and tdi steady through the capture burst"
+
 # MBIST results, clk to tck
 [[crossing]]
 scheme = "qualified"
@@ -112,3 +120,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains and the slices' west-head segments are stitched after placement"
+
+# Until the top's chains are stitched, their ports are tied off in the RTL
+[[allow]]
+what = "constant_output"
+names = ["scan_out[128]", "scan_out[129]", "scan_out[130]", "scan_out[131]", "scan_out[132]", "scan_out[133]", "scan_out[134]"]
+reason = "the top's chains 128 to 134 are stitched in layout; the RTL ties their outputs to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[128]", "scan_in[129]", "scan_in[130]", "scan_in[131]", "scan_in[132]", "scan_in[133]", "scan_in[134]"]
+reason = "the top's chains 128 to 134 are stitched in layout; the RTL leaves their inputs unread"

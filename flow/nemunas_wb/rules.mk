@@ -28,9 +28,8 @@ TOP_SLICE_FILES := $(TOP_SLICE_LEF) $(foreach corner,SS TT FF,$(call top_slice_l
 TOP_SDC_FILES := $(wildcard $(TOP_SDC_DIR)/*.sdc)
 TOP_FLOW_SDC  := $(TOP_SDC_DIR)/func.sdc
 
-# Synthesis times the capture mode. Its timer passes both clocks through the
-# test clock mux whatever test_mode holds, and capture, where clk drives the
-# tck domain, is the mode that matches that.
+# Synthesis times the capture mode, which holds every register to the 1 ns
+# clock, those of the tck domain too, and the mission paths as func does
 TOP_SYNTH_SDC := $(TOP_SDC_DIR)/capture.sdc
 
 # The TAP's registers reset asynchronously and TDO changes on the falling
