@@ -105,6 +105,13 @@ modes = ["func", "mbist", "capture"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# The slice has no test-mode logic of its own; the port completes the
+# interface that the top drives into every slice
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic, and its scan is stitched in layout, so test_mode is a port of the interface that nothing reads"
+
 # Scan flops and chains are added in layout
 [[inserted]]
 hold = { scan_en = 0 }

@@ -118,6 +118,7 @@ set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 set cts_max_skew            30
 set cts_max_slew            60
 set macro_clock_pin_names   {rclk wclk}
+set cts_early_registers     {hold_alu_n$_DFF_P_}
 
 # Repair behind the tree, in ps, at SS and FF together. Every input that
 # reaches a register directly needs about 45 ps of hold at SS (derates on
@@ -126,6 +127,7 @@ set macro_clock_pin_names   {rclk wclk}
 set repair_setup_margin     10
 set repair_hold_margin      5
 set repair_hold_buffer_percent 40
+set port_buffer_cell        BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Checks
