@@ -145,6 +145,10 @@ proc exclusive_fanin {nets owners} {
     return [dict values $cone]
 }
 
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc input_nets {insts} {
     set nets {}
     foreach inst $insts {
@@ -186,17 +190,62 @@ make_region east [list [expr {$east_x + $slice_halo_x}] 0 $die_width $die_height
 
 # Drop muxes: the logic back from a slice's in_* pins to the launch
 # registers. Left to the placer, the muxes of the eastern columns drift west
-# along their buses, and their outputs then take spine tracks of their own,
-# so each slice's muxes stand in a band along its spine edge.
+# along their buses, and their outputs then take spine tracks of their own.
+# Each slice's muxes therefore stand in a band along its spine edge. The band
+# is cut into segments, each mux in the one under the pin that it drives,
+# because in a whole band the last column's muxes crowd at its west end.
 dict for {index slice} $slices {
     set nets {}
+    set segment_of [dict create]
+    set box [$slice getBBox]
+    set segment_width [expr {[$box dx] / double($drop_segments)}]
     foreach iterm [$slice getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[string match in_* $pin] && $pin ne "in_credit" && [$iterm getNet] ne "NULL"} {
             lappend nets [$iterm getNet]
+            set x [lindex [centre [$iterm getBBox]] 0]
+            set segment [expr {min($drop_segments - 1, int(($x - [$box xMin]) / $segment_width))}]
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver getIoType] eq "OUTPUT"} {
+                    dict set segment_of [[$driver getInst] getName] $segment
+                }
+            }
         }
     }
-    set box [$slice getBBox]
+    set cone [exclusive_fanin $nets [dict create [$slice getName] $slice]]
+
+    # Cells deeper in the cone go with the segment of a cell that they feed
+    set waiting $cone
+    while {[llength $waiting]} {
+        set still {}
+        foreach inst $waiting {
+            if {[dict exists $segment_of [$inst getName]]} {
+                continue
+            }
+            set found ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    set name [[$load getInst] getName]
+                    if {$found eq "" && [dict exists $segment_of $name]} {
+                        set found [dict get $segment_of $name]
+                    }
+                }
+            }
+            if {$found eq ""} {
+                lappend still $inst
+            } else {
+                dict set segment_of [$inst getName] $found
+            }
+        }
+        if {[llength $still] == [llength $waiting]} {
+            error "floorplan: [llength $still] drop mux cells of [$slice getName] feed no placed segment"
+        }
+        set waiting $still
+    }
+
     if {$index < $slice_columns} {
         set top [expr {$north_y - $slice_halo_y}]
         set span [list [expr {$top - $drop_band}] $top]
@@ -204,8 +253,12 @@ dict for {index slice} $slices {
         set bottom [expr {$spine_y + $slice_halo_y}]
         set span [list $bottom [expr {$bottom + $drop_band}]]
     }
-    make_region drop_$index [list [microns [$box xMin]] [lindex $span 0] [microns [$box xMax]] [lindex $span 1]] \
-        [exclusive_fanin $nets [dict create [$slice getName] $slice]]
+    for {set segment 0} {$segment < $drop_segments} {incr segment} {
+        set x0 [expr {[microns [$box xMin]] + $segment * [microns $segment_width]}]
+        set members [lmap inst $cone {expr {[dict get $segment_of [$inst getName]] == $segment ? $inst : [continue]}}]
+        make_region drop_${index}_$segment \
+            [list $x0 [lindex $span 0] [expr {$x0 + [microns $segment_width]}] [lindex $span 1]] $members
+    }
 }
 
 # ----------------------------------------------------------------------------

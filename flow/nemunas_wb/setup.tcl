@@ -39,6 +39,7 @@ set tap_row_min_width       14.0
 set head_patterns           {u_router.*}
 set east_patterns           {u_release.* u_tap.* u_mbist_ctrl.*}
 set drop_band               8.1
+set drop_segments           8
 
 # Pins: ALU and bank ports on the layer of the slice pin below them,
 # horizontal pair on the west and east edges
