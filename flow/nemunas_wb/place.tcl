@@ -28,20 +28,19 @@ proc find_root {parents name} {
     return $name
 }
 
-# A port's buffer joins the group whose box holds the port
+# A port's buffer, alone on the port's net, joins the group whose box holds
+# the port; ports under case analysis get no buffer and are left alone
 proc join_port_buffers {} {
     set joined 0
     foreach bterm [[block] getBTerms] {
         set home [box_of {*}[centre [$bterm getBBox]]]
-        if {![llength $home] || [$bterm getNet] eq "NULL"} {
+        if {![llength $home] || [$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] != 1} {
             continue
         }
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-                [lindex $home 0] addInst $inst
-                incr joined
-            }
+        set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+            [lindex $home 0] addInst $inst
+            incr joined
         }
     }
     puts "groups: $joined port buffers joined a region"

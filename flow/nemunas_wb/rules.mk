@@ -57,7 +57,7 @@ $(TOP_BUILD):
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/1_synth.key: FORCE $(TOP_SLICE_FILES) $(MACRO_VIEWS) | $(TOP_BUILD)
-	@scripts/stage_key.sh $@ $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl \
+	@scripts/stage_key.sh $@ $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_FLOW)/rules.mk \
 	  $(call top_slice_lib,SS) '$(call kit_libs,SS)' '$(TOP_DONT_USE_SYNTH)'
 
 $(TOP_BUILD)/1_synth.v: private SYNTH_TOP        = $(TOP)
@@ -68,7 +68,7 @@ $(TOP_BUILD)/1_synth.v: private SYNTH_SDC        = $(TOP_SYNTH_SDC)
 $(TOP_BUILD)/1_synth.v: private SYNTH_SDC_DIR    = /opt/signoff
 $(TOP_BUILD)/1_synth.v: private SYNTH_DONT_USE   = $(TOP_DONT_USE_SYNTH)
 $(TOP_BUILD)/1_synth.v: private SYNTH_BLACKBOXES = $(TOP_SLICE)
-$(TOP_BUILD)/1_synth.v: private SYNTH_PORT_BUFFERS = no
+$(TOP_BUILD)/1_synth.v: private SYNTH_PORT_CLOCK = registers
 $(TOP_BUILD)/1_synth.v: private SYNTH_NETLIST    = $(TOP_BUILD)/1_synth.v
 $(TOP_BUILD)/1_synth.v: private SYNTH_STAGES     = $(TOP_BUILD)/1_synth_stages
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.key
