@@ -128,11 +128,14 @@ foreach inst [macros_of $macro_master] {
 
 # Useful skew: the hold_alu register keeps only 90 ps of its 880 ps port
 # budget, and on an ungated leaf it launches about 25 ps after the mean
-# arrival that the budget counts from. It is clocked from the net ahead of
-# its leaf driver, one buffer stage (about 50 ps at SS) early; its input
-# paths give up that stage, and the repairs below see it.
+# arrival that the budget counts from. It takes its clock from the net ahead
+# of its leaf driver through a small buffer of its own, which lands it
+# about 25 ps early. Without that buffer it came 50.2 ps before the mean,
+# over sign-off's 50 ps bound for port registers.
+set count 0
 foreach name $cts_early_registers {
-    set pin [[[block] findInst $name] findITerm CLK]
+    set register [[block] findInst $name]
+    set pin [$register findITerm CLK]
     set leaf_driver ""
     foreach iterm [[$pin getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -140,9 +143,17 @@ foreach name $cts_early_registers {
         }
     }
     set upper [[$leaf_driver findITerm A] getNet]
+    set early [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_early_buffer] "clkbuf_early_$count"]
+    set net [odb::dbNet_create [block] "clknet_early_$count"]
+    incr count
+    $net setSigType CLOCK
+    [$early findITerm A] connect $upper
+    [$early findITerm Y] connect $net
     $pin disconnect
-    $pin connect $upper
-    puts "cts: $name clocked from [$upper getName], ahead of [$leaf_driver getName]"
+    $pin connect $net
+    $early setLocation {*}[$register getLocation]
+    $early setPlacementStatus PLACED
+    puts "cts: $name clocked from [$upper getName] through [$early getName], ahead of [$leaf_driver getName]"
 }
 detailed_placement
 

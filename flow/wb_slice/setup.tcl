@@ -119,6 +119,7 @@ set cts_max_skew            30
 set cts_max_slew            60
 set macro_clock_pin_names   {rclk wclk}
 set cts_early_registers     {hold_alu_n$_DFF_P_}
+set cts_early_buffer        BUFx2_ASAP7_75t_L
 
 # Repair behind the tree, in ps, at SS and FF together. Every input that
 # reaches a register directly needs about 45 ps of hold at SS (derates on
