@@ -2,9 +2,7 @@
 # ----------------------------------------------------------------------------
 # check_top.py    check the top's floorplan and placement in a DEF
 # ----------------------------------------------------------------------------
-"""Checks a DEF of nemunas_wb against the floorplan of the specification and
-the settings in flow/nemunas_wb/setup.tcl. Prints one line a check and exits
-1 if any fails."""
+"""Check a DEF of nemunas_wb against its floorplan settings; exit 1 on a fault."""
 
 import argparse
 import re
