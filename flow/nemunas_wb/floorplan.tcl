@@ -241,7 +241,7 @@ dict for {index slice} $slices {
             }
         }
         if {[llength $still] == [llength $waiting]} {
-            error "floorplan: [llength $still] drop mux cells of [$slice getName] feed no placed segment"
+            error "floorplan: [llength $still] drop mux cells of [$slice getName] reach no segment"
         }
         set waiting $still
     }
@@ -255,7 +255,12 @@ dict for {index slice} $slices {
     }
     for {set segment 0} {$segment < $drop_segments} {incr segment} {
         set x0 [expr {[microns [$box xMin]] + $segment * [microns $segment_width]}]
-        set members [lmap inst $cone {expr {[dict get $segment_of [$inst getName]] == $segment ? $inst : [continue]}}]
+        set members {}
+        foreach inst $cone {
+            if {[dict get $segment_of [$inst getName]] == $segment} {
+                lappend members $inst
+            }
+        }
         make_region drop_${index}_$segment \
             [list $x0 [lindex $span 0] [expr {$x0 + [microns $segment_width]}] [lindex $span 1]] $members
     }
