@@ -14,18 +14,25 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer \
 set hold_nets [get_nets -of_objects [get_ports $hold_nets_pattern]]
 run_hook net_layers $hold_nets $hold_layers
 
-# Cells outside every group that connect only to each other form clusters
-# (a buffer tree, say). A cluster whose other connections, ports included,
-# all lie in one group joins that group, so that legalizing keeps it inside;
-# a cluster between groups, such as a spine bus's repeaters, stays free. The clock nets, which reach everything before the tree, are left out
-# by their size.
-proc find_root {parents name} {
-    upvar $parents parent
-    while {$parent($name) ne $name} {
-        set parent($name) $parent($parent($name))
-        set name $parent($name)
+# ----------------------------------------------------------------------------
+# Regions and repair cells
+# ----------------------------------------------------------------------------
+# The placer keeps every cell that is not in a region's group out of the
+# region, and the cells that repair adds join no group.
+
+proc box_of {x y} {
+    foreach group [[block] getGroups] {
+        foreach boundary [[$group getRegion] getBoundaries] {
+            if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+                return [list $group $boundary]
+            }
+        }
     }
-    return $name
+    return {}
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # A port's buffer, alone on the port's net, joins the group whose box holds
@@ -44,6 +51,21 @@ proc join_port_buffers {} {
         }
     }
     puts "groups: $joined port buffers joined a region"
+}
+
+# Cells outside every group that connect only to each other form clusters
+# (a buffer tree, say). A cluster whose other connections, ports included,
+# all lie in one group joins that group, so that legalizing keeps it inside;
+# a cluster between groups, such as a spine bus's repeaters, stays free. The
+# clock nets, which reach everything before the tree, are left out by their
+# size.
+proc find_root {parents name} {
+    upvar $parents parent
+    while {$parent($name) ne $name} {
+        set parent($name) $parent($parent($name))
+        set name $parent($name)
+    }
+    return $name
 }
 
 proc join_groups {} {
@@ -114,25 +136,11 @@ proc join_groups {} {
     }
     puts "groups: $joined free cells joined a region"
 }
+
 # Other cells that repair put inside a region would be pushed out by the
 # legalizer, which takes the nearest free row and can go far. They are moved
 # first to the nearest point just outside the box that lies in the core, in
 # no region and on no slice.
-proc box_of {x y} {
-    foreach group [[block] getGroups] {
-        foreach boundary [[$group getRegion] getBoundaries] {
-            if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
-                return [list $group $boundary]
-            }
-        }
-    }
-    return {}
-}
-
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc free_spot {x y slices} {
     if {[llength [box_of $x $y]]} {
         return 0
