@@ -140,6 +140,7 @@ FS (MX) to N (R0)::
 6 Not checked
 =============
 
-The grid was not judged (check_power_grid, IR drop), the bumps are not
-placed, and no detailed routing was tried. The trial global routes use a
+On the placed layout ``check_power_grid`` finds every shape of VDD and VSS
+connected; IR drop was not judged, the bumps are not placed, and no detailed
+routing was tried. The trial global routes use a
 layer adjustment of 0.25 and are not part of the flow.
