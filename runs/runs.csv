@@ -7,3 +7,15 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-floorplan,35d8bd0,top,floorplan,,,,,,2486.1,13538,die 535.464 x 203.580 um; spine 76.140 um; channels 4.050 um; drop muxes in 8 segments a slice
 2026-12-20-top-place,35d8bd0,top,place,92.6,0,8.6,0.090,,5350.6,36962,placed at SS func with ideal clocks; 59% utilization; 27.1% SLVT; trial global route -28.4 ps
 2026-12-20-tracker-size,694ac03,slice,synth,,,,,,1806.8,11986,TRACKER_ENTRIES set to 96; 144746 placed cells with the top against 194000
+2026-12-20-slice-place-96,45d0652,slice,synth,4,0,,,,1806.8,11986,synthesis estimate at SS; TRACKER_ENTRIES 96; 4143 registers
+2026-12-20-slice-place-96,694ac03,slice,place,41.5,0,-10.7,0.098,,,13508,macro backs flush; pin channels 8.593 um; floorplan check failed on data macros 2 and 5
+2026-12-20-slice-place-96,45d0652,slice,floorplan,,,,,,1806.8,11986,core 118.206 x 58.860 um at 56.2%; macro backs 1.08 um apart; pin channels 7.945 um
+2026-12-20-slice-place-96,45d0652,slice,place,41.6,0,-10.9,0.099,,2202.1,13473,placed at SS with ideal clocks; 62.1% utilization; 0.3% SLVT; floorplan check passes
+2026-12-20-slice-route,694ac03,slice,cts,,,,,,,,trial; hold repair capped at 10% of cells stopped after 1364 buffers (RSZ-0060)
+2026-12-20-slice-route,694ac03,slice,route,,,,,,,,trial; fill with LVT fillers only stopped on the SLVT rows
+2026-12-20-slice-route,45d0652,slice,final,13.4,0,1.7,0,0,2471.3,16570,first routed slice; macros hung on leaf nets; clock slew failed at sign-off
+2026-12-20-slice-route,45d0652,slice,final,-21.6,-21.6,3.0,0,0,2561.7,17420,trial; port buffers at all 1684 ports and a 20 ps skew bound
+2026-12-20-slice-route,291f303,slice,cts,16.9,0,1.7,,,,,SS and FF; 2879 hold buffers; macros on leaf twins; hold_alu clocked 25 ps early
+2026-12-20-slice-route,291f303,slice,groute,16.1,0,1.2,0,,,,no overflow; 143144 um; tightest gcells 100% at the north mouth of the d4 and d5 channel
+2026-12-20-slice-route,291f303,slice,route,20.1,0,0.3,,0,,,extracted; 110120 um and 153739 vias on M2 to M6
+2026-12-20-slice-route,291f303,slice,final,20.1,0,0.3,0,0,2446.6,16458,ECO found nothing to mend; 65.6% utilization; views and GDS from this database
