@@ -34,7 +34,7 @@ package wb_model_pkg;
     longint       launch_edge   = -1;
     longint       resolve_edge  = -1;
     int           alu_offset    = -1;
-    bit           directed;
+    bit           directed = 0;
     wb_fragment   previous;
 
     function int bank();
@@ -77,6 +77,7 @@ package wb_model_pkg;
         entry_valid[b]  = new[tracker_entries];
         entry_key[b]    = new[tracker_entries];
         entry_halves[b] = new[tracker_entries];
+        releases[b] = 0;
       end
       reset();
     endfunction

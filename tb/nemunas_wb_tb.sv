@@ -36,7 +36,7 @@ module nemunas_wb_tb;
   real    period_ns       = 1.0;
   longint max_cycles      = 60000;
   string  fault           = "";
-  bit     trace;
+  bit     trace = 0;
 
   // ==========================================================================
   // Design
@@ -152,15 +152,15 @@ module nemunas_wb_tb;
   wb_hold_tracker    tracker;
   wb_arbiter_checker arbiter;
 
-  longint     edges;
+  longint     edges = 0;
   event       cycle_done;
   wb_fragment presented[STREAMS];
   wb_fragment directed[STREAM_SLOTS][$];
   bit         stream_random[STREAMS];
   int         stream_rate[STREAMS];
-  logic [2:0] ready_seen;
+  logic [2:0] ready_seen = '0;
   longint     first_accept[STREAMS];
-  longint     accepted_total;
+  longint     accepted_total = 0;
 
   int         alu_mode[BANKS];
   int         alu_rate[BANKS];
@@ -171,9 +171,9 @@ module nemunas_wb_tb;
   longint     alu_due_edge[$];
   int         alu_due_bank[$];
   logic [11:0] alu_due_address[$];
-  int         alu_directed_skipped;
+  int         alu_directed_skipped = 0;
 
-  longint     hold_run;
+  longint     hold_run = 0;
   longint     hold_windows[$];
   longint     hold_window_lengths[$];
 
@@ -353,7 +353,7 @@ module nemunas_wb_tb;
       @(cycle_done);
       waited++;
       if (waited >= limit) begin
-        fail("drain", $sformatf("%0d loads still outstanding after %0d cycles", board.pending_loads(), limit));
+        fail("timeout", $sformatf("%0d loads still outstanding after %0d cycles", board.pending_loads(), limit));
         return;
       end
     end
@@ -956,6 +956,22 @@ module nemunas_wb_tb;
       poll_mbist("second run, tck stopped");
       wait_window(start, 100);
 
+      // A second start during a run copies the running run's result
+      start = edges;
+      start_mbist();
+      wait_cycles(300);
+      start_mbist();
+      poll_mbist("start repeated during a run");
+      if (windows_since(start) != 1) fail("mbist", $sformatf("%0d runs after a start repeated during a run", windows_since(start)));
+
+      // Core reset during a run: the run starts again
+      start = edges;
+      start_mbist();
+      wait_cycles(300);
+      core_reset(6);
+      wait_window(board.reset_release, 4000);
+      poll_mbist("run restarted after a core reset");
+
       // TAP reset during a run: the run ends, no result is copied
       start = edges;
       start_mbist();
@@ -1074,7 +1090,16 @@ module nemunas_wb_tb;
     arbiter = new(board);
     tracker.verbose = trace;
     traffic.outstanding_limit = (tracker_entries < 32) ? tracker_entries : 32;
-    for (int s = 0; s < STREAMS; s++) first_accept[s] = -1;
+    for (int s = 0; s < STREAMS; s++) begin
+      first_accept[s] = -1;
+      stream_random[s] = 0;
+      stream_rate[s] = 0;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      alu_mode[b] = ALU_OFF;
+      alu_rate[b] = 0;
+      last_gap[b] = 0;
+    end
     board.reset_asserted(1);
     $display("NOTE test %s, seed %0d, tracker entries %0d, clock %0.3f ns", test, seed, tracker_entries, period_ns);
 

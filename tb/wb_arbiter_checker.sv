@@ -12,13 +12,13 @@ package wb_arbiter_checker_pkg;
 
   class wb_arbiter_checker;
     wb_scoreboard board;
-    bit           enabled;
+    bit           enabled = 0;
     wb_fragment   items[STREAM_SLOTS][$];
     longint       last_resolved[STREAMS];
-    int           decisions;
-    int           contested;
-    int           aged_wins;
-    int           three_way;
+    int           decisions = 0;
+    int           contested = 0;
+    int           aged_wins = 0;
+    int           three_way = 0;
 
     function new(wb_scoreboard board);
       this.board = board;

@@ -38,11 +38,23 @@ package wb_hold_tracker_pkg;
     longint       departures[BANKS][$];
     int           checked[BANKS];
     wb_hold_event rises[$];
-    int           collisions;
-    int           bypasses;
+    int           collisions = 0;
+    int           bypasses = 0;
 
     function new(wb_scoreboard board);
       this.board = board;
+      for (int b = 0; b < BANKS; b++) begin
+        requested[b] = 0;
+        exact[b] = 0;
+        occupancy[b] = 0;
+        head_wait[b] = 0;
+        write_pending[b] = 0;
+        hold_expected[b] = 0;
+        max_occupancy[b] = 0;
+        launched[b] = 0;
+        departed[b] = 0;
+        checked[b] = 0;
+      end
     endfunction
 
     function void request(int bank, bit on);
@@ -54,7 +66,7 @@ package wb_hold_tracker_pkg;
       for (int b = 0; b < BANKS; b++) exact[b] = 0;
     endfunction
 
-    bit           verbose;
+    bit           verbose = 0;
 
     function void lose(int bank, string reason);
       if (exact[bank] && verbose) note($sformatf("bank %0d: exact hold tracking paused (%s)", bank, reason));

@@ -20,15 +20,18 @@ module wb_jtag_driver (
   } tap_state_t;
 
   real        half_period = 10.0;
-  bit         running;
+  bit         running = 0;
   tap_state_t state = RESET;
-  int         edges;
+  int         edges = 0;
 
+  // trst_n falls shortly after time 0. A level that is low from the start
+  // gives no edge, and a random start would then keep the TAP's registers.
   initial begin
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
-    trst_n = 1'b0;
+    trst_n = 1'b1;
+    #(1.0) trst_n = 1'b0;
   end
 
   // Test clock

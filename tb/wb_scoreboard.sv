@@ -44,8 +44,8 @@ package wb_scoreboard_pkg;
     bit           released_now[BANKS];
 
     // Modes
-    bit           no_alu;
-    bit           mbist_busy;
+    bit           no_alu = 0;
+    bit           mbist_busy = 0;
     longint       reset_assert = -1;
     longint       reset_release = -1;
     longint       last_release = -1;
@@ -265,6 +265,14 @@ package wb_scoreboard_pkg;
                           logic [63:0] rel_reg, logic [2:0] ready, logic [7:0] hold);
       wb_fragment idle[$];
 
+      // Nothing is judged before the first reset has acted
+      for (int b = 0; b < BANKS; b++) begin
+        written[b] = null;
+        alu_written[b] = 0;
+        released_now[b] = 0;
+      end
+      if (flushed_at < 0) return;
+
       // Loads that must bypass at this edge
       while (recent.size() > 0 && recent[0].accept_edge < t - 4) void'(recent.pop_front());
       foreach (recent[i]) begin
@@ -294,9 +302,6 @@ package wb_scoreboard_pkg;
         logic [11:0]  address = bank_addr[12*b +: 12];
         logic [15:0]  mask    = bank_mask[16*b +: 16];
         logic [511:0] data    = bank_data[512*b +: 512];
-        written[b] = null;
-        alu_written[b] = 0;
-        released_now[b] = 0;
 
         // ALU result due
         if (alu_queue[b].size() > 0 && alu_queue[b][0].sample_edge + 2 < t) begin

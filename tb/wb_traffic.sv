@@ -9,7 +9,7 @@ package wb_traffic_pkg;
   class wb_traffic;
     wb_random   random;
     wb_model    model;
-    int         serial;
+    int         serial = 0;
 
     // Knobs
     int         outstanding_limit = 32;
