@@ -34,7 +34,6 @@ package wb_model_pkg;
     longint       launch_edge   = -1;
     longint       resolve_edge  = -1;
     int           alu_offset    = -1;
-    bit           directed = 0;
     wb_fragment   previous;
 
     function int bank();
@@ -105,10 +104,6 @@ package wb_model_pkg;
         if (packet.mask[b]) mark[b] = clamp_mark(packet.data[32*b +: 7]);
       end
       if (packet.mask[8]) aging_limit = packet.data[256 +: 4];
-    endfunction
-
-    function int effective_aging_limit();
-      return (aging_limit == 0) ? 1 : int'(aging_limit);
     endfunction
 
     // Extension

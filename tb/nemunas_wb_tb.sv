@@ -344,7 +344,7 @@ module nemunas_wb_tb;
     for (int b = 0; b < BANKS; b++) begin
       if (alu_plan[b].num() > 0) return 0;
     end
-    return board.pending_loads() == 0 && board.pending_other(0) == 0 && alu_due_edge.size() == 0;
+    return board.pending_loads() == 0 && board.pending_other() == 0 && alu_due_edge.size() == 0;
   endfunction
 
   task automatic wait_drained(int limit = 3000);
@@ -405,7 +405,6 @@ module nemunas_wb_tb;
 
   function automatic wb_fragment load(int stream, int bank, logic [10:0] key, logic half);
     wb_fragment f = traffic.fragment(stream, bank, key, half);
-    f.directed = 1;
     return f;
   endfunction
 
@@ -737,7 +736,6 @@ module nemunas_wb_tb;
     int          values[7] = '{48, 0, 1, 64, 65, 127, 20};
     wb_fragment  packet;
     longint      start;
-    int          target;
     tracker.request(bank, 1);
     traffic.mask_zero_percent = 0;
 
@@ -899,6 +897,15 @@ module nemunas_wb_tb;
       u_jtag.scan_ir(4'b0110, captured);
       u_jtag.scan_dr(9, 128'h0C3, value);
       if (value[8:0] !== {8'hC3, 1'b0}) fail("tap", $sformatf("unused instruction shifted %h", value[8:0]));
+
+      // Pause states and captures without a shift
+      u_jtag.scan_ir_paused(IR_IDCODE, captured);
+      if (captured[1:0] !== 2'b01) fail("tap", $sformatf("paused instruction scan captured %b", captured));
+      u_jtag.scan_dr_paused(32, 13, '0, value);
+      if (value[31:0] !== IDCODE) fail("tap", $sformatf("IDCODE %08h through Pause-DR", value[31:0]));
+      u_jtag.skip_dr();
+      u_jtag.skip_ir();
+      check_idcode();
     end
     wait_cycles(100);
     quiet();

@@ -22,7 +22,6 @@ module wb_jtag_driver (
   real        half_period = 10.0;
   bit         running = 0;
   tap_state_t state = RESET;
-  int         edges = 0;
 
   // trst_n falls shortly after time 0. A level that is low from the start
   // gives no edge, and a random start would then keep the TAP's registers.
@@ -72,7 +71,6 @@ module wb_jtag_driver (
         fail("tap", $sformatf("tdo %b outside the shift states", tdo));
       end
       state <= next_state(state, tms);
-      edges <= edges + 1;
     end
   end
 
@@ -88,12 +86,6 @@ module wb_jtag_driver (
   task automatic idle(input int cycles);
     logic unused;
     for (int i = 0; i < cycles; i++) step(1'b0, 1'b0, unused);
-  endtask
-
-  task automatic to_idle();
-    logic unused;
-    for (int i = 0; i < 5; i++) step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
   endtask
 
   // Register scans from Run-Test/Idle back to Run-Test/Idle
@@ -115,6 +107,62 @@ module wb_jtag_driver (
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     for (int i = 0; i < length; i++) step(i == length - 1, data_in[i], data_out[i]);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Scans that pause once, and captures that go straight to Exit1
+  task automatic pause(output logic captured);
+    step(1'b0, 1'b0, captured);
+    step(1'b0, 1'b0, captured);
+    step(1'b1, 1'b0, captured);
+    step(1'b0, 1'b0, captured);
+  endtask
+
+  task automatic scan_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      step(i == 1 || i == 3, code[i], captured[i]);
+      if (i == 1) pause(unused);
+    end
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic scan_dr_paused(input int length, input int pause_after, input logic [127:0] data_in,
+                                output logic [127:0] data_out);
+    logic unused;
+    data_out = '0;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      step(i == pause_after - 1 || i == length - 1, data_in[i], data_out[i]);
+      if (i == pause_after - 1 && i != length - 1) pause(unused);
+    end
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic skip_dr();
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic skip_ir();
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
   endtask

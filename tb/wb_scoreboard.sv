@@ -39,7 +39,6 @@ package wb_scoreboard_pkg;
 
     // Results of the current edge
     wb_fragment   written[BANKS];
-    bit           alu_written[BANKS];
     logic [10:0]  released_key[BANKS];
     bit           released_now[BANKS];
 
@@ -232,7 +231,7 @@ package wb_scoreboard_pkg;
       return total;
     endfunction
 
-    function int pending_other(int bank);
+    function int pending_other();
       int total = 0;
       for (int b = 0; b < BANKS; b++) total += alu_queue[b].size() + release_queue[b].size();
       return total;
@@ -268,7 +267,6 @@ package wb_scoreboard_pkg;
       // Nothing is judged before the first reset has acted
       for (int b = 0; b < BANKS; b++) begin
         written[b] = null;
-        alu_written[b] = 0;
         released_now[b] = 0;
       end
       if (flushed_at < 0) return;
@@ -310,7 +308,6 @@ package wb_scoreboard_pkg;
         end
         if (alu_queue[b].size() > 0 && alu_queue[b][0].sample_edge + 2 == t) begin
           wb_alu_result result = alu_queue[b].pop_front();
-          alu_written[b] = 1;
           if (bank_valid[b] !== 1'b1) begin
             fail("alu", $sformatf("bank %0d: ALU result of edge %0d not written 3 cycles later", b, result.sample_edge));
           end else if (address !== result.address || mask !== result.mask || data !== result.data) begin

@@ -179,14 +179,6 @@ package wb_traffic_pkg;
       end
     endfunction
 
-    function int outstanding_count(int bank);
-      return outstanding[bank].num();
-    endfunction
-
-    function int pool_size();
-      return pool.size();
-    endfunction
-
     // Core reset: every register with a half lost stays open until the next
     // reset, since its other half can only leave an entry without a release.
     function void reset_flush(wb_fragment presented[STREAMS]);
