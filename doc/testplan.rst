@@ -148,9 +148,10 @@ Check           Rule checked                                          Spec
 ``reset``       ready low, hold high and no bank write or release     5.3
                 from E+5 to R+4, every ready high and every hold low
                 at R+5, and the first transfer of each stream at R+6
-``tap``         IDCODE, the captured instruction bits 01, the BYPASS  5.4
-                and OVERFLOW lengths, and TDO 0 outside the shift
-                states and while ``trst_n`` is low
+``tap``         IDCODE, also read through Pause-DR, the captured      5.4
+                instruction bits 01, the BYPASS and OVERFLOW
+                lengths, and TDO 0 outside the shift states and
+                while ``trst_n`` is low
 ``mbist``       MBIST_STATUS reads done 0 while a run is pending and  4.7, 5.5
                 then done with exactly the expected fail bits, and
                 each run holds every ``hold_alu`` for at least 640
@@ -228,8 +229,9 @@ Plusargs                                                Covers                  
                                                         inside it and at R+5 and fragments at R+6,                    tap
                                                         TAP reset in mid-traffic with IDCODE in the
                                                         first cycles after it and MBIST_STATUS
-                                                        cleared, BYPASS and an unused code, and a
-                                                        core reset while idle
+                                                        cleared, BYPASS, an unused code, scans
+                                                        through the pause states and captures
+                                                        without a shift, and a core reset while idle
 ``+test=mbist``                                         MBIST started in an ALU-saturated phase with  4.7, 5.3, 5.5   mbist, load, alu
                                                         buffers at their marks, a core reset between
                                                         done and the status read, the status kept
@@ -367,22 +369,25 @@ nemunas_wb_tb --threads 1``, and its time is the wall time.
 ======================================================  ======  =========  ======  ======
 Run                                                     Edges   Verilator  Poppy   Result
 ======================================================  ======  =========  ======  ======
-``+test=streams``                                       1,149   0.07 s     0.45 s  pass
-``+test=aging``                                         1,941   0.11 s     0.80 s  pass
-``+test=alu``                                           1,372   0.09 s     0.90 s  pass
-``+test=config``                                        1,098   0.05 s     0.33 s  pass
-``+test=tracker +tracker_entries=96``                   4,450   0.19 s     0.44 s  pass
-``+test=reset``                                         7,037   0.41 s     1.61 s  pass
-``+test=mbist``                                         24,789  1.63 s     2.80 s  pass
-``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  7,664   0.50 s     1.28 s  pass
-``+test=throughput``                                    2,458   0.18 s     1.41 s  pass
-``+test=workload``                                      3,088   0.23 s     0.73 s  pass
-``+test=random +seed=7``                                1,575   0.11 s     0.78 s  pass
+``+test=streams``                                       1,149   0.06 s     0.56 s  pass
+``+test=aging``                                         1,941   0.07 s     0.58 s  pass
+``+test=alu``                                           1,372   0.05 s     0.55 s  pass
+``+test=config``                                        1,098   0.04 s     0.42 s  pass
+``+test=tracker +tracker_entries=96``                   4,450   0.16 s     0.50 s  pass
+``+test=reset``                                         9,298   0.54 s     1.79 s  pass
+``+test=mbist``                                         24,789  1.35 s     2.97 s  pass
+``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  7,664   0.35 s     1.67 s  pass
+``+test=throughput``                                    2,458   0.10 s     1.28 s  pass
+``+test=workload``                                      3,088   0.13 s     1.17 s  pass
+``+test=random +seed=7``                                1,575   0.06 s     0.75 s  pass
 ======================================================  ======  =========  ======  ======
 
-The eleven runs take 3.6 s of CPU time together in Verilator. The throughput
-run prints ``FIGURE fragments_per_cycle 2.636``, and seeds 1 to 25 of it gave
-2.578 to 2.651. Seeds 1 to 25 of the random, streams, aging, ALU,
-configuration, throughput, workload and reset runs all passed, as did every
-run from random starts and from all ones (``+verilator+rand+reset+2`` and
-``+1``).
+The eleven runs take 2.9 s of CPU time together in Verilator, and the
+sign-off's bench check measured 3.6 s. The throughput run prints ``FIGURE
+fragments_per_cycle 2.636``, and seeds 1 to 25 of it gave 2.578 to 2.651.
+Seeds 1 to 25 of the random, streams, aging, ALU, configuration, throughput,
+workload and reset runs all passed, as did every run from random starts and
+from all ones (``+verilator+rand+reset+2`` and ``+1``). Together the runs
+reach 98.8% of the RTL's lines and 97.9% of its branches. The branches left
+are the scan-enable paths of the TAP, the test clock select and an
+unreachable state of MBIST control.
