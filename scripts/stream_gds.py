@@ -50,8 +50,13 @@ def main():
         sys.exit("stream_gds: the DEF gives %d top cells" % len(tops))
     top = tops[0]
 
+    # A cell that an earlier GDS has filled keeps that layout: a hardened
+    # block's GDS holds the same standard cells as the kit's, which would
+    # otherwise be drawn twice. Cells that the DEF left empty are filled.
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, gds_options)
 
     # Only the design's own tree stays
     used = set(top.called_cells()) | {top.cell_index()}
