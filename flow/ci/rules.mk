@@ -8,9 +8,9 @@ CI_OUT := build/signoff
 
 .PHONY: ci-function ci-slice-design ci-early-top
 
-# Testbench, mutants and the design files of both levels
+# Testbench, coverage, mutants and the design files of both levels
 ci-function:
-	signoff run signoff/nemunas_wb.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci.function
+	signoff run signoff/nemunas_wb.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci.function
 	signoff run signoff/wb_slice.toml --only lock,design --out $(CI_OUT)/ci.slice-design
 
 # The top's constraints against its limits, on its synthesized netlist
