@@ -19,3 +19,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-slice-route,291f303,slice,groute,16.1,0,1.2,0,,,,no overflow; 143144 um; tightest gcells 100% at the north mouth of the d4 and d5 channel
 2026-12-20-slice-route,291f303,slice,route,20.1,0,0.3,,0,,,extracted; 110120 um and 153739 vias on M2 to M6
 2026-12-20-slice-route,291f303,slice,final,20.1,0,0.3,0,0,2446.6,16458,ECO found nothing to mend; 65.6% utilization; views and GDS from this database
+2026-12-20-slice-signoff,45d0652,slice,signoff,37.8,,3.9,,0,2471.3,16570,fail; no bench named; clock slew 117.7 ps at TT; 4 bare ports; test_mode unread
+2026-12-20-slice-signoff,b8f9698,slice,signoff,42.2,,3.5,,0,2448.8,16434,fail; no bench named; hold_alu register 50.2 ps before the mean
+2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,fail; no bench named; every layout and timing check passes
+2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,fail; top's bench named; gatesim fails on the router skid's assertion
+2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,open; gatesim pending; 19.4 mW; IR drop 0.41%; recorded in runs/signoff.csv
