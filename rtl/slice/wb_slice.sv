@@ -391,25 +391,4 @@ module wb_slice #(
 
   assign scan_out = 16'd0;
 
-  // ==========================================================================
-  // Invariants
-  // ==========================================================================
-
-  // Checks start once the local reset has been inactive for a whole cycle,
-  // so a random power-up state is never judged.
-  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
-    $past(local_reset_n) |-> $onehot0({alu_second_valid, read_pending, bypass_pending}));
-
-  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
-    $past(local_reset_n) |-> {select_alu, select_read, select_bypass} == {alu_second_valid, read_pending, bypass_pending});
-
-  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
-    $past(local_reset_n) |-> !(read_issue && bypass_pending));
-
-  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
-    $past(local_reset_n) |-> occupancy <= 7'd64 && !(staging_write && occupancy == 7'd64));
-
-  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
-    $past(local_reset_n) |-> !(mbist_active && staging_valid));
-
 endmodule

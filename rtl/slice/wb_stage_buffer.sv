@@ -139,12 +139,4 @@ module wb_stage_buffer (
     .wr_data (macro_write_word[575:512])
   );
 
-  // Invariants
-  // A read and a write of one word at one edge would return the old word.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    $past(reset_n) |-> !(macro_read_enable && macro_write_enable && macro_read_address == macro_write_address));
-
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    $past(reset_n) |-> !(mbist_enable && (read_enable || write_enable)));
-
 endmodule

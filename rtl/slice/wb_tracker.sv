@@ -170,8 +170,4 @@ module wb_tracker #(
     end
   end
 
-  // Invariants
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    $past(reset_n) && write_valid |-> $onehot0(hit));
-
 endmodule

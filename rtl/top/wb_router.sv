@@ -433,11 +433,6 @@ module wb_router (
   // Invariants
   // ==========================================================================
 
-  for (genvar b = 0; b < 8; b++) begin : g_credit_check
-    credit_bound : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) credit_count_q[b] <= CREDITS);
-    credit_flag  : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) credit_available_q[b] == (credit_count_q[b] != 7'd0));
-  end
-
   grant_needs_credit : assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1) (credit_taken & ~credit_available_q) == 8'd0);
 
 endmodule

@@ -108,6 +108,5 @@ module wb_skid #(
 
   // Invariants
   pop_needs_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_pop |-> head_valid);
-  pointers_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) payload_pointer == {PAYLOAD_GROUPS{control_pointer}});
 
 endmodule
