@@ -13,9 +13,10 @@ The slice at 96 tracker entries was taken from the placement of *Run
 2026-12-20: slice, placement at 96 entries* through the clock tree, global
 and detailed routing, fill, the ECO stage and the GDS, at commit
 ``291f303``, with ``make final-slice views-slice image-final-slice`` on
-eight pinned threads. The whole flow to GDS takes about five minutes. The
-final figures are listed below; timing is the flow's own, at SS and FF
-together, on the extracted wires of the final database.
+eight pinned threads. The layout steps, from the netlist to the GDS and the
+views, take under a minute. The final figures are listed below. Timing is
+the flow's own, at SS and FF together, on the extracted wires of the final
+database.
 
 ==================================  ==========================================
 Figure                              Value
