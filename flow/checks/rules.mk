@@ -16,7 +16,7 @@ CHECK_SLICE_DEF        ?= build/wb_slice/$(CHECK_SLICE_STAGE).def
 CHECK_SLICE_STITCH_LOG ?= build/wb_slice/4_global.log
 CHECK_TOP_NETLIST      ?= build/nemunas_wb/$(CHECK_TOP_STAGE).v
 CHECK_TOP_DEF          ?= build/nemunas_wb/$(CHECK_TOP_STAGE).def
-CHECK_TOP_STITCH_LOG   ?= build/nemunas_wb/$(CHECK_TOP_STAGE).log
+CHECK_TOP_STITCH_LOG   ?= build/nemunas_wb/4_place.log
 
 # Sources of the top's RTL: the design JSON's list, else the RTL folders
 CHECK_TOP_RTL ?= $(if $(wildcard designs/nemunas_wb.json),\
