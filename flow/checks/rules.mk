@@ -130,3 +130,40 @@ vt-slice:
 vt-top:
 	python3 scripts/vt_mix.py --def $(CHECK_TOP_DEF) --block wb_slice=$(CHECK_SLICE_DEF) \
 	  --settings $(CHECK_VT_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top
+# ----------------------------------------------------------------------------
+# Sign-off times the top against the slices' timing views. This run links
+# each slice from its netlist, with its own parasitics on its instance path,
+# and times every mode at SS and FF; any negative slack fails the mode.
+# FLAT_PERIOD_SCALE=0.5 halves the core clock's period, to see it fail.
+
+FLAT_BUILD         := $(CHECKS_BUILD)/flat-top
+FLAT_MODES         := func mbist shift capture tap
+FLAT_STAGE         ?= 6_final
+FLAT_TOP_NETLIST   ?= build/nemunas_wb/$(FLAT_STAGE).v
+FLAT_TOP_SPEF      ?= build/nemunas_wb/$(FLAT_STAGE).spef
+FLAT_SLICE_NETLIST ?= build/wb_slice/6_final.v
+FLAT_SLICE_SPEF    ?= build/wb_slice/6_final.spef
+FLAT_CPUS          ?= 12-14
+
+.PHONY: flat-top $(addprefix flat-top-,$(FLAT_MODES))
+
+flat-top: $(addprefix flat-top-,$(FLAT_MODES))
+
+flat-top-%: export FLAT_MODE = $*
+flat-top-%: export FLAT_SDC = constraints/nemunas_wb/$*.sdc
+flat-top-%: export FLAT_REPORT = $(FLAT_BUILD)/$*.rpt
+flat-top-%: export FLAT_TOP = nemunas_wb
+flat-top-%: export FLAT_SLICE = wb_slice
+flat-top-%: export FLAT_TOP_NETLIST := $(FLAT_TOP_NETLIST)
+flat-top-%: export FLAT_TOP_SPEF := $(FLAT_TOP_SPEF)
+flat-top-%: export FLAT_SLICE_NETLIST := $(FLAT_SLICE_NETLIST)
+flat-top-%: export FLAT_SLICE_SPEF := $(FLAT_SLICE_SPEF)
+
+$(addprefix flat-top-,$(FLAT_MODES)): flat-top-%:
+	$(call check_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF))
+	@mkdir -p $(FLAT_BUILD)
+	$(call pnr,flow/nemunas_wb/flat.tcl,$(FLAT_BUILD)/$*.log,3,$(FLAT_CPUS))
+	@grep '^flat:' $(FLAT_BUILD)/$*.log
