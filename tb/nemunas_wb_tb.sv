@@ -174,6 +174,7 @@ module nemunas_wb_tb;
   int         alu_directed_skipped = 0;
 
   longint     hold_run = 0;
+  logic [10:0] keys[BANKS][$];
   longint     hold_windows[$];
   longint     hold_window_lengths[$];
 
@@ -663,23 +664,23 @@ module nemunas_wb_tb;
     if (arbiter.contested == 0) fail("coverage", "no contested arbitration");
   endtask
 
-  // Two and three sources on one bank under every aging limit
+  // Two and three sources on one bank under every aging limit, a bank each
   task automatic run_aging();
-    int limits[5] = '{8, 0, 1, 3, 15};
+    int limits[BANKS] = '{8, 0, 1, 3, 15, 2, 6, 10};
     board.no_alu = 1;
     arbiter.enabled = 1;
-    for (int s = 0; s < STREAMS; s++) traffic.allowed_banks[s] = 8'h01;
-    foreach (limits[i]) begin
-      if (i > 0) wait_consumed(send_aging(limits[i]));
+    foreach (limits[b]) begin
+      for (int s = 0; s < STREAMS; s++) traffic.allowed_banks[s] = 8'(1 << b);
+      if (b > 0) wait_consumed(send_aging(limits[b]));
       streams_on(100, 100, 0);
-      wait_cycles(120);
+      wait_cycles(80);
       streams_on(100, 100, 100);
-      wait_cycles(160);
+      wait_cycles(120);
       quiet();
     end
 
     // Two banks shared by three streams
-    for (int s = 0; s < STREAMS; s++) traffic.allowed_banks[s] = 8'h03;
+    for (int s = 0; s < STREAMS; s++) traffic.allowed_banks[s] = 8'hC0;
     wait_consumed(send_aging(4));
     streams_on(100, 100, 100);
     wait_cycles(300);
@@ -730,20 +731,19 @@ module nemunas_wb_tb;
     quiet();
   endtask
 
-  // Marks, clamping, a lowered mark and the head-wait rule
+  // Marks, clamping, a lowered mark and the head-wait rule, a bank each
   task automatic run_config();
-    int          bank = 5;
     int          values[7] = '{48, 0, 1, 64, 65, 127, 20};
     wb_fragment  packet;
     longint      start;
-    tracker.request(bank, 1);
+    for (int b = 0; b < BANKS; b++) tracker.request(b, 1);
     traffic.mask_zero_percent = 0;
 
     // Buffer filled past each mark
-    foreach (values[i]) begin
-      int  mark = int'(wb_model::clamp_mark(7'(values[i])));
+    foreach (values[bank]) begin
+      int  mark = int'(wb_model::clamp_mark(7'(values[bank])));
       bit  reached = 0;
-      if (i > 0) wait_consumed(send_mark(bank, values[i]));
+      if (values[bank] != 48) wait_consumed(send_mark(bank, values[bank]));
       wait_cycles(8);
       if (!tracker.exact[bank]) fail("stimulus", "bank not tracked exactly before a mark phase");
       start = edges;
@@ -759,79 +759,127 @@ module nemunas_wb_tb;
           end
         end
       end
-      if (!reached) fail("coverage", $sformatf("mark %0d (written %0d) never raised the hold", mark, values[i]));
+      if (!reached) fail("coverage", $sformatf("mark %0d (written %0d) never raised the hold of bank %0d", mark, values[bank], bank));
       wait_cycles(12);
       alu_mode[bank] = ALU_OFF;
       wait_drained();
       if (mark < 64 && tracker.max_occupancy[bank] <= mark) fail("coverage", $sformatf("buffer never passed mark %0d", mark));
-      tracker.max_occupancy[bank] = 0;
       board.count($sformatf("mark %0d", mark));
     end
 
     // Mark lowered below the occupancy in mid-traffic
-    wait_consumed(send_mark(bank, 64));
+    wait_consumed(send_mark(7, 64));
     wait_cycles(8);
     start = edges;
-    alu_mode[bank] = ALU_GAPPED;
-    for (int n = 0; n < 24; n++) send_register(STREAM_SP, bank);
-    while (tracker.occupancy[bank] < 30 && edges < start + 400) @(cycle_done);
-    if (!tracker.exact[bank] || tracker.occupancy[bank] < 30) fail("stimulus", "buffer not filled before lowering the mark");
-    packet = send_mark(bank, 10);
+    alu_mode[7] = ALU_GAPPED;
+    for (int n = 0; n < 24; n++) send_register(STREAM_SP, 7);
+    while (tracker.occupancy[7] < 30 && edges < start + 400) @(cycle_done);
+    if (!tracker.exact[7] || tracker.occupancy[7] < 30) fail("stimulus", "buffer not filled before lowering the mark");
+    packet = send_mark(7, 10);
     wait_consumed(packet);
     wait_cycles(4);
     begin
       longint consumed = board.resolve_exact(packet);
       bit     seen = 0;
       foreach (tracker.rises[r]) begin
-        if (tracker.rises[r].bank == bank && tracker.rises[r].edge_number == consumed + 2 && tracker.rises[r].mark == 10) seen = 1;
+        if (tracker.rises[r].bank == 7 && tracker.rises[r].edge_number == consumed + 2 && tracker.rises[r].mark == 10) seen = 1;
       end
       if (!seen) fail("coverage", $sformatf("lowered mark: no tracked hold rise at edge %0d", consumed + 2));
     end
-    alu_mode[bank] = ALU_OFF;
+    alu_mode[7] = ALU_OFF;
     wait_drained();
 
-    // Buffered load below the mark behind an ALU result in every cycle
-    wait_consumed(send_mark(bank, 48));
+    // One buffered load below the mark in every slice, behind an ALU result in every cycle
+    begin
+      logic [511:0] data = random.wide();
+      for (int b = 0; b < BANKS; b++) data[32*b +: 7] = 7'd48;
+      wait_consumed(send_config(16'h00FF, data));
+    end
     wait_cycles(8);
     start = edges;
-    alu_mode[bank] = ALU_FULL;
+    alu_all(ALU_FULL);
     wait_cycles(6);
-    send(load(STREAM_SP, bank, open_key(bank), 1'b0));
+    for (int b = 0; b < BANKS; b++) begin
+      keys[b].delete();
+      keys[b].push_back(open_key(b));
+      send(load(b % STREAMS, b, keys[b][0], 1'b0));
+    end
     wait_cycles(60);
-    begin
+    for (int b = 0; b < BANKS; b++) begin
       bit seen = 0;
       foreach (tracker.rises[r]) begin
-        if (tracker.rises[r].bank == bank && tracker.rises[r].edge_number > start &&
+        if (tracker.rises[r].bank == b && tracker.rises[r].edge_number > start &&
             tracker.rises[r].head_wait == 32 && tracker.rises[r].occupancy == 1) seen = 1;
       end
-      if (!seen) fail("coverage", "head-wait hold not seen on a single buffered load");
+      if (!seen) fail("coverage", $sformatf("bank %0d: head-wait hold not seen on a single buffered load", b));
     end
-    alu_mode[bank] = ALU_OFF;
-    flush_pool();
+    alu_all(ALU_OFF);
+    for (int b = 0; b < BANKS; b++) send(load(b % STREAMS, b, keys[b][0], 1'b1));
     wait_drained();
-    tracker.request(bank, 0);
+    for (int b = 0; b < BANKS; b++) tracker.request(b, 0);
     traffic.mask_zero_percent = 5;
   endtask
 
-  // Exactly N and N+1 outstanding registers on one bank
-  task automatic run_tracker();
-    int          bank = 2;
-    logic [10:0] keys[$];
-
-    for (int extra = 0; extra < 2; extra++) begin
-      keys.delete();
-      for (int i = 0; i < tracker_entries + extra; i++) begin
-        keys.push_back(open_key(bank));
-        send(load(STREAM_SP, bank, keys[i], 1'b0));
-      end
-      wait_drained();
-      if (model.entries_in_use(bank) != tracker_entries) fail("stimulus", "tracker not filled");
-      check_overflow($sformatf("%0d first halves", keys.size()));
-      foreach (keys[i]) send(load(i % 2 ? STREAM_HIT : STREAM_FILL, bank, keys[i], 1'b1));
-      wait_drained();
-      check_overflow($sformatf("%0d registers", keys.size()));
+  function automatic void shuffle(int bank);
+    for (int i = keys[bank].size() - 1; i > 0; i--) begin
+      int          j = random.below(i + 1);
+      logic [10:0] kept = keys[bank][i];
+      keys[bank][i] = keys[bank][j];
+      keys[bank][j] = kept;
     end
-    if (model.releases[bank] != 2 * tracker_entries) fail("tracker", "release count differs from N + N");
+  endfunction
+
+  // First or second halves of the listed registers, spread over the streams
+  function automatic void send_halves(logic half, int first, int count);
+    for (int i = first; i < first + count; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (i < keys[b].size()) send(load((b + i + int'(half)) % STREAMS, b, keys[b][i], half));
+      end
+    end
+  endfunction
+
+  // Exactly N and N+1 outstanding registers a bank
+  task automatic run_tracker();
+    int          full = tracker_entries;
+    int          part = tracker_entries / 2;
+
+    // Every tracker full, half of it freed at random and filled again
+    for (int b = 0; b < BANKS; b++) repeat (full) keys[b].push_back(open_key(b));
+    send_halves(1'b0, 0, full);
+    wait_drained();
+    for (int b = 0; b < BANKS; b++) begin
+      if (model.entries_in_use(b) != full) fail("stimulus", $sformatf("tracker of bank %0d not filled", b));
+    end
+    check_overflow("N first halves on every bank");
+    for (int b = 0; b < BANKS; b++) shuffle(b);
+    send_halves(1'b1, 0, part);
+    wait_drained();
+    for (int b = 0; b < BANKS; b++) begin
+      repeat (part) void'(keys[b].pop_front());
+      repeat (part) keys[b].push_back(open_key(b));
+    end
+    send_halves(1'b0, full - part, part);
+    wait_drained();
+    check_overflow("N registers again after random releases");
+    for (int b = 0; b < BANKS; b++) shuffle(b);
+    send_halves(1'b1, 0, full);
+    wait_drained();
+    check_overflow("every register released");
+    for (int b = 0; b < BANKS; b++) begin
+      if (traffic.outstanding[b].num() != 0) fail("tracker", $sformatf("bank %0d: %0d registers never released", b, traffic.outstanding[b].num()));
+      keys[b].delete();
+    end
+
+    // N+1 on banks 2 and 5: the last first half finds no entry
+    foreach (keys[b]) begin
+      if (b == 2 || b == 5) repeat (full + 1) keys[b].push_back(open_key(b));
+    end
+    send_halves(1'b0, 0, full + 1);
+    wait_drained();
+    check_overflow("N+1 first halves on banks 2 and 5");
+    send_halves(1'b1, 0, full + 1);
+    wait_drained();
+    check_overflow("N+1 registers on banks 2 and 5");
 
     // One half sent twice
     begin
@@ -847,7 +895,7 @@ module nemunas_wb_tb;
     core_reset(8);
     wait_cycles(20);
     check_overflow("after core reset", 0);
-    if (board.covered("releases") < 2 * tracker_entries) fail("coverage", "releases missing");
+    if (board.covered("releases") < BANKS * (full + part)) fail("coverage", "releases missing");
   endtask
 
   // Core reset and TAP reset in mid-traffic
@@ -937,8 +985,11 @@ module nemunas_wb_tb;
       if (status !== '0) fail("mbist", $sformatf("MBIST_STATUS %h while the run is in progress", status));
     end
 
-    // Core reset between done and the TAP read
+    // Core reset between done and the status copy, just after the first tck
+    // edge has sampled done, so that the copy follows the reset
     wait_window(start, 8000);
+    @(posedge tck);
+    @(cycle_done);
     core_reset(8);
     poll_mbist("run with a core reset before the status copy");
     board.mbist_busy = 0;
