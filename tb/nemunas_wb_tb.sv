@@ -1000,6 +1000,21 @@ module nemunas_wb_tb;
     core_reset(6);
     poll_mbist("status after a later core reset", 1);
 
+    // The same reset one and two tck edges later, which the copy may follow
+    if (planted) begin
+      for (int late = 2; late <= 3; late++) begin
+        board.mbist_busy = 1;
+        start = edges;
+        start_mbist();
+        wait_window(start, 8000);
+        repeat (late) @(posedge tck);
+        @(cycle_done);
+        core_reset(8);
+        poll_mbist($sformatf("core reset %0d tck edges after done", late));
+        board.mbist_busy = 0;
+      end
+    end
+
     if (!planted) begin
       // Two runs in succession, tck stopped during the second
       board.mbist_busy = 1;
