@@ -205,26 +205,28 @@ Plusargs                                                Covers                  
                                                         back and from two streams in one cycle, a                     halves
                                                         half with mask 0, and configuration packets
                                                         among the fragments of all streams
-``+test=aging``                                         two and three sources on one bank, then on    3, 5.1          arbiter
-                                                        two banks, under aging limits 8, 0 (acts as
-                                                        1), 1, 3, 15 and 4
+``+test=aging``                                         two and then three sources on one bank, on    3, 5.1          arbiter
+                                                        each bank in turn under its own aging limit
+                                                        (8, 0 acting as 1, 1, 3, 15, 2, 6, 10), and
+                                                        then three sources on two banks with limit 4
 ``+test=alu``                                           mixed traffic with ALU results, and one       4.2, 4.3, IF 5  alu, bypass, drain,
                                                         tracked bank with ALU results placed 1, 2                     hold, load
                                                         and 3 edges after a load's acceptance, so
                                                         that some take its bypass slot
-``+test=config``                                        marks 48, 0, 1, 64, 65, 127 and 20 on a       3, 4.3, IF 5    hold, drain, bypass
-                                                        tracked bank, each filled past the mark with
-                                                        the hold in the cycle after, a mark lowered
-                                                        from 64 to 10 at occupancy 30 (hold at P+2),
-                                                        and one load below the mark behind an ALU
-                                                        result in every cycle (head-wait hold, load
-                                                        still written)
-``+test=tracker +tracker_entries=96``                   exactly N first halves and then their other   4.5, 5.3, 5.4   release, overflow,
-                                                        halves (no overflow), the same with N+1                       load, tap
-                                                        (overflow read through the TAP, no data
-                                                        lost), one half sent twice, and the flag
-                                                        cleared only by a core reset, which keeps
-                                                        the instruction
+``+test=config``                                        marks 48, 0, 1, 64, 65, 127 and 20, each on   3, 4.3, IF 5    hold, drain, bypass
+                                                        its own tracked bank and filled past the
+                                                        mark with the hold in the cycle after, a
+                                                        mark lowered from 64 to 10 at occupancy 30
+                                                        (hold at P+2), and one load below the mark
+                                                        in every slice behind an ALU result in every
+                                                        cycle (head-wait hold, load still written)
+``+test=tracker +tracker_entries=96``                   every slice's tracker filled to exactly N,    4.5, 5.3, 5.4   release, overflow,
+                                                        half of it released at random and filled                      load, tap
+                                                        again, then every register released (no
+                                                        overflow), N+1 on banks 2 and 5 (both flags
+                                                        read through the TAP, no data lost), one
+                                                        half sent twice, and the flag cleared only
+                                                        by a core reset, which keeps the instruction
 ``+test=reset``                                         core reset in mid-traffic with ALU results    5.3, 5.4, IF 5  reset, alu, load,
                                                         inside it and at R+5 and fragments at R+6,                    tap
                                                         TAP reset in mid-traffic with IDCODE in the
@@ -234,18 +236,19 @@ Plusargs                                                Covers                  
                                                         without a shift, and a core reset while idle
 ``+test=mbist``                                         MBIST started in an ALU-saturated phase with  4.7, 5.3, 5.5   mbist, load, alu
                                                         buffers at their marks, a core reset between
-                                                        done and the status read, the status kept
-                                                        through a later core reset, two runs in
-                                                        succession with ``tck`` stopped during the
-                                                        second, a start repeated during a run (one
-                                                        run, its result copied), a core reset during
-                                                        a run (run started again) and a TAP reset
-                                                        during a run (no result)
+                                                        done and the status copy (just after the
+                                                        first ``tck`` edge that samples done), the
+                                                        status kept through a later core reset, two
+                                                        runs in succession with ``tck`` stopped
+                                                        during the second, a start repeated during a
+                                                        run (one run, its result copied), a core
+                                                        reset during a run (run started again) and a
+                                                        TAP reset during a run (no result)
 ``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  the first part of the MBIST run with a        4.7, 5.4, 5.5   mbist
                                                         stuck-at-1 bit in data macro 5 of slice 3,
                                                         which must read as status bit 33 alone, also
-                                                        after the core reset between done and the
-                                                        status read
+                                                        when a core reset follows the first, second
+                                                        or third ``tck`` edge after done
 ``+test=throughput``                                    three full streams with destinations spread   6               throughput and every
                                                         evenly and ALU results on half of each                        scoreboard check
                                                         bank's cycles, which prints
@@ -369,25 +372,27 @@ nemunas_wb_tb --threads 1``, and its time is the wall time.
 ======================================================  ======  =========  ======  ======
 Run                                                     Edges   Verilator  Poppy   Result
 ======================================================  ======  =========  ======  ======
-``+test=streams``                                       1,149   0.06 s     0.56 s  pass
-``+test=aging``                                         1,941   0.07 s     0.58 s  pass
-``+test=alu``                                           1,372   0.05 s     0.55 s  pass
-``+test=config``                                        1,098   0.04 s     0.42 s  pass
-``+test=tracker +tracker_entries=96``                   4,450   0.16 s     0.50 s  pass
-``+test=reset``                                         9,298   0.54 s     1.79 s  pass
-``+test=mbist``                                         24,789  1.35 s     2.97 s  pass
-``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  7,664   0.35 s     1.67 s  pass
-``+test=throughput``                                    2,458   0.10 s     1.28 s  pass
-``+test=workload``                                      3,088   0.13 s     1.17 s  pass
-``+test=random +seed=7``                                1,575   0.06 s     0.75 s  pass
+``+test=streams``                                       1,149   0.05 s     0.74 s  pass
+``+test=aging``                                         2,233   0.09 s     0.80 s  pass
+``+test=alu``                                           1,372   0.08 s     0.82 s  pass
+``+test=config``                                        1,105   0.05 s     0.65 s  pass
+``+test=tracker +tracker_entries=96``                   5,710   0.19 s     0.76 s  pass
+``+test=reset``                                         9,298   0.55 s     1.46 s  pass
+``+test=mbist``                                         24,805  1.55 s     2.31 s  pass
+``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  13,318  0.76 s     1.47 s  pass
+``+test=throughput``                                    2,458   0.16 s     1.03 s  pass
+``+test=workload``                                      3,088   0.22 s     0.85 s  pass
+``+test=random +seed=7``                                1,575   0.06 s     0.59 s  pass
 ======================================================  ======  =========  ======  ======
 
-The eleven runs take 2.9 s of CPU time together in Verilator, and the
-sign-off's bench check measured 3.6 s. The throughput run prints ``FIGURE
-fragments_per_cycle 2.636``, and seeds 1 to 25 of it gave 2.578 to 2.651.
-Seeds 1 to 25 of the random, streams, aging, ALU, configuration, throughput,
-workload and reset runs all passed, as did every run from random starts and
-from all ones (``+verilator+rand+reset+2`` and ``+1``). Together the runs
-reach 98.8% of the RTL's lines and 97.9% of its branches. The branches left
-are the scan-enable paths of the TAP, the test clock select and an
-unreachable state of MBIST control.
+The eleven runs take 3.8 s of CPU time together in Verilator. The throughput
+run prints ``FIGURE fragments_per_cycle 2.636``, and seeds 1 to 25 of it gave
+2.578 to 2.651. Other seeds of every run passed, as did every run from random
+starts and from all ones (``+verilator+rand+reset+2`` and ``+1``). Together
+the runs reach 98.8% of the RTL's lines and 97.9% of its branches. The
+branches left are the scan-enable paths of the TAP, the test clock select and
+an unreachable state of MBIST control. The sign-off's mutant check caught 28
+of 30 drawn mutants and 20 of 20 in control logic. The two survivors are a
+reset value in the compare pipeline of one slice's MBIST engine and one term
+of the tracker's free-entry pick, neither of which changed any port in these
+runs.
