@@ -332,7 +332,7 @@ module nemunas_wb_tb;
   endfunction
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_done);
