@@ -161,8 +161,8 @@ Edge  Register              Work in the cycle before the edge
 
 An ALU result sampled at edge 1 is in the first ALU register from edge 1, in
 the second from edge 2, and in the bank-write register from edge 3. It always
-takes the bank port. In a cycle in which the first ALU register is empty, the
-drain may issue a buffer read. The macros capture the read address at the next
+takes the bank port. In every cycle in which the first ALU register is empty
+and the buffer holds an entry, the drain issues a buffer read. The macros capture the read address at the next
 edge, and the bank-write register takes the read data at the edge after that.
 A bank-write slot is therefore known to be free two cycles ahead.
 
@@ -311,8 +311,9 @@ cycle counts are listed below.
 =======================================  ===================================
 Event                                    Edge
 =======================================  ===================================
-transfers may still be accepted; they    E to E+4
-are discarded by the reset
+transfers may still be accepted; one     E to E+4
+that has not reached the bank port by
+E+4 is discarded by the reset
 logic in reset: every ``ret_*_ready``    from E+5 until R+5
 low, ``hold_alu`` high, no bank write,
 release or credit, ALU inputs ignored
