@@ -126,7 +126,7 @@ Plan*); runs of the flow are named by their record under ``runs/``.
      - Interface rule 1: each half arrives in exactly one fragment, and a
        half without active lanes is sent with mask 0 and counts as written
        (spec 2).
-     - bench run with a mask-0 half (see the test plan)
+     - bench run ``streams`` (halves with mask 0, halves from two streams)
    * - 15
      - A core reset between MBIST done and the ``tck`` side's copy clears the
        flags while the synchronizer still carries done, so a failing macro
@@ -134,14 +134,16 @@ Plan*); runs of the flow are named by their record under ``runs/``.
      - high
      - The 72 results are held in registers that ``rst_n`` does not reset and
        that load only at the end of a run (spec 5.5).
-     - bench run ``mbist`` (core reset between done and the TAP read)
+     - bench run ``mbist_fault`` (core reset swept over the first three
+       ``tck`` edges after done, with a planted fault)
    * - 16
      - A buffered load below the mark waits for ever behind ALU results in
        every cycle, since the drain needs a free ALU slot.
      - high
      - A head-wait counter raises the hold after 32 cycles without a read,
        until the head is read (spec 4.3).
-     - bench run with ALU results in every cycle and a load below the mark
+     - bench run ``config`` (a load below the mark behind an ALU result in
+       every cycle, on every slice)
    * - 17
      - A second MBIST run with ``tck`` stopped lets done fall and rise unseen,
        so the status register never loads.
@@ -157,6 +159,7 @@ Plan*); runs of the flow are named by their record under ``runs/``.
      - The slow view of the macro scales its delays and checks by the
        SS-to-typical ratio measured on the kit's standard cells, with the 10%
        derate on top (spec 10, flow settings of the slice).
-     - placed timing of the slice at SS with the scaled view
+     - slice sign-off timing at SS with the scaled view
+       (``runs/2026-12-20-slice-signoff.rst``)
 
 Findings 1 to 13 come from the first review and 14 to 18 from the second.
