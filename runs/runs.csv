@@ -24,3 +24,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,fail; no bench named; every layout and timing check passes
 2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,fail; top's bench named; gatesim fails on the router skid's assertion
 2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,open; gatesim pending; 19.4 mW; IR drop 0.41%; recorded in runs/signoff.csv
+2026-12-20-slice-signoff,03f7acf,slice,signoff,43.2,,4.0,,0,2446.6,16458,SIGNOFF PASS; 27 checks passed
