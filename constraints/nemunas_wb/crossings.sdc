@@ -27,10 +27,10 @@ if {!$tck_on_clk} {
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 } else {
-    # The TAP runs on clk, while the tester still times tms, tdi and tdo
-    # against tck. Those paths are bounded by the tester's budget plus one
-    # core period and keep their hold check.
-    set tap_bound [expr {[port_budget 5000 $tck_period] + $crossing_bound}]
+    # The TAP runs on clk, and the tester times tms, tdi and tdo against
+    # clk too (ports.sdc). Those paths are bounded by the tester's budget
+    # plus one core period and keep their hold check.
+    set tap_bound [expr {[port_budget 5000 $tap_period] + $crossing_bound}]
     set_max_delay $tap_bound -ignore_clock_latency -from [get_ports {tms tdi}] -to [get_clocks clk]
     set_max_delay $tap_bound -ignore_clock_latency -from [get_clocks clk] -to [get_ports tdo]
 }

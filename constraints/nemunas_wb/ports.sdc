@@ -9,7 +9,6 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
-set tap_side [at_mean_arrival tck]
 
 # In shift the tester takes 30% of the period of each port's clock
 proc port_budget {delay period} {
@@ -70,9 +69,20 @@ if {$shift} {
 # ============================================================================
 # tck: TAP (east)
 # ============================================================================
+# While the test clock mux runs the TAP on clk (shift and capture), the
+# tester times tms, tdi and tdo against clk. Against the stopped tck, with
+# its latency of 0, every TAP input would need the whole depth of the core
+# tree (about 600 ps at SS) in hold delay, more than capture's bound allows.
+if {$tck_on_clk} {
+    set tap_side $core_side
+    set tap_period $clk_period
+} else {
+    set tap_side [at_mean_arrival tck]
+    set tap_period $tck_period
+}
 set tap_inputs [get_ports {tms tdi}]
 
-set_input_delay {*}$tap_side -max [port_budget 5000 $tck_period] $tap_inputs
+set_input_delay {*}$tap_side -max [port_budget 5000 $tap_period] $tap_inputs
 set_input_delay {*}$tap_side -min 0 $tap_inputs
-set_output_delay {*}$tap_side -max [port_budget 5000 $tck_period] [get_ports tdo]
+set_output_delay {*}$tap_side -max [port_budget 5000 $tap_period] [get_ports tdo]
 set_output_delay {*}$tap_side -min 0 [get_ports tdo]
