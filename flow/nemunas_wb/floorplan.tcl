@@ -97,6 +97,14 @@ tapcell \
     -row_min_width $tap_row_min_width
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# The swap replaces instances, which would drop out of their regions'
+# groups, so it comes first
+source flow/nemunas_wb/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 

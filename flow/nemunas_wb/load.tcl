@@ -9,9 +9,31 @@ proc read_slice_views {corner} {
     read_liberty [env_value TOP_SLICE_LIB_$corner]
 }
 
-proc load_top_stage {stage} {
-    read_kit $::flow_corner
-    read_liberty [env_value TOP_SLICE_LIB_$::flow_corner]
+# One corner, or several named ss, tt or ff for the repairs that must see
+# slow setup and fast hold at once
+proc load_top_stage {stage {corners ""}} {
+    if {$corners eq ""} {
+        set corners $::flow_corner
+    }
+    if {[llength $corners] > 1} {
+        read_kit_corners $corners
+        foreach corner $corners {
+            read_liberty -corner [string tolower $corner] [env_value TOP_SLICE_LIB_$corner]
+        }
+    } else {
+        read_kit $corners
+        read_liberty [env_value TOP_SLICE_LIB_$corners]
+    }
     read_db $::build_dir/$stage.odb
     read_constraints
+    estimate_top_wires
+}
+
+# Wire values for the top's estimates
+# The spine's buses take M2 as much as M4 where the spine is busy, and
+# repairs on the mid-stack value alone (M4 and M5) left them about 300 ps
+# short on their global routes, so the top estimates its signals on M2 to
+# M5.
+proc estimate_top_wires {} {
+    set_wire_rc -signal -layers $::estimate_signal_layers
 }

@@ -44,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
 # ----------------------------------------------------------------------------
 
 # The core grid's M7 straps land on each slice's M6 supply pins
-define_pdn_grid -macro -name slices -cells $slice_master -grid_over_boundary
+define_pdn_grid -macro -name slices -cells $slice_master -grid_over_boundary -halo $pdn_slice_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 
 pdngen

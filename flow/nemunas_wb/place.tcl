@@ -196,6 +196,9 @@ proc clear_regions {} {
 # alone here and repair follows
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
     -keep_resize_below_overflow 0
+
+# Scan chains by location
+source flow/nemunas_wb/scan_stitch.tcl
 save_stage 4_global
 
 # ----------------------------------------------------------------------------

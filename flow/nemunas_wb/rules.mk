@@ -25,6 +25,9 @@ TOP_SLICE_LEF   := $(TOP_SLICE_VIEWS)/$(TOP_SLICE).lef
 top_slice_lib    = $(TOP_SLICE_VIEWS)/$(TOP_SLICE)_$(shell echo $(1) | tr A-Z a-z).lib
 TOP_SLICE_FILES := $(TOP_SLICE_LEF) $(foreach corner,SS TT FF,$(call top_slice_lib,$(corner)))
 
+# The slice's chain lengths, which the head segments make up to one length
+TOP_SLICE_STITCH_LOG ?= build/$(TOP_SLICE)/4_global.log
+
 TOP_SDC_FILES := $(wildcard $(TOP_SDC_DIR)/*.sdc)
 TOP_FLOW_SDC  := $(TOP_SDC_DIR)/func.sdc
 
@@ -48,6 +51,7 @@ $(TOP_BUILD)/%: export TOP_SLICE_LEF  := $(TOP_SLICE_LEF)
 $(TOP_BUILD)/%: export TOP_SLICE_LIB_SS := $(call top_slice_lib,SS)
 $(TOP_BUILD)/%: export TOP_SLICE_LIB_TT := $(call top_slice_lib,TT)
 $(TOP_BUILD)/%: export TOP_SLICE_LIB_FF := $(call top_slice_lib,FF)
+$(TOP_BUILD)/%: export TOP_SLICE_STITCH_LOG := $(TOP_SLICE_STITCH_LOG)
 
 $(TOP_BUILD):
 	mkdir -p $@
@@ -85,23 +89,90 @@ TOP_COMMON := $(wildcard flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/load.
   tools/tools.mk $(wildcard $(PNR_HOOKS)) flow/lib/asap7.mk $(TOP_SLICE_FILES)
 
 $(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.v FORCE
-	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/3_pdn.key: $(TOP_BUILD)/2_floorplan.key FORCE
 	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/4_place.key: $(TOP_BUILD)/3_pdn.key FORCE
-	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/place.tcl $(TOP_COMMON)
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON) \
+	  $(TOP_SLICE_STITCH_LOG)
+
+# Layout runs on eight pinned threads
+TOP_THREADS := 8
+TOP_CPUS    := 4-11
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
-	$(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
+	$(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log,$(TOP_THREADS),$(TOP_CPUS))
 
 $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/3_pdn.def &: $(TOP_BUILD)/3_pdn.key $(TOP_BUILD)/2_floorplan.odb
-	$(call pnr,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/3_pdn.log)
+	$(call pnr,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/3_pdn.log,$(TOP_THREADS),$(TOP_CPUS))
 
 $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v &: \
   $(TOP_BUILD)/4_place.key $(TOP_BUILD)/3_pdn.odb
-	$(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/4_place.log)
+	$(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/4_place.log,$(TOP_THREADS),$(TOP_CPUS))
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# ----------------------------------------------------------------------------
+# The tree and its repair in func mode, then hold repair in shift and in
+# capture, each in a session of its own with that mode's constraints. The
+# final stage (6_final) is the ECO's routed database.
+
+$(TOP_BUILD)/6_1_cts.key: $(TOP_BUILD)/4_place.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/cts.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_1_shift.key: $(TOP_BUILD)/6_1_cts.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/cts_mode.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_1_capture.key: $(TOP_BUILD)/6_1_shift.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/cts_mode.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_2_groute.key: $(TOP_BUILD)/6_1_capture.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/groute.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_3_route.key: $(TOP_BUILD)/6_2_groute.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/route.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_final.key: $(TOP_BUILD)/6_3_route.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/eco.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_1_cts.odb $(TOP_BUILD)/6_1_cts.def &: $(TOP_BUILD)/6_1_cts.key $(TOP_BUILD)/4_place.odb
+	$(call pnr,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/6_1_cts.log,$(TOP_THREADS),$(TOP_CPUS))
+
+$(TOP_BUILD)/6_1_shift.odb: export FLOW_SDC  := $(TOP_SDC_DIR)/shift.sdc
+$(TOP_BUILD)/6_1_shift.odb: export FLOW_FROM := 6_1_cts
+$(TOP_BUILD)/6_1_shift.odb: export FLOW_TO   := 6_1_shift
+$(TOP_BUILD)/6_1_shift.odb: $(TOP_BUILD)/6_1_shift.key $(TOP_BUILD)/6_1_cts.odb
+	$(call pnr,$(TOP_FLOW)/cts_mode.tcl,$(TOP_BUILD)/6_1_shift.log,$(TOP_THREADS),$(TOP_CPUS))
+
+$(TOP_BUILD)/6_1_capture.odb: export FLOW_SDC  := $(TOP_SDC_DIR)/capture.sdc
+$(TOP_BUILD)/6_1_capture.odb: export FLOW_FROM := 6_1_shift
+$(TOP_BUILD)/6_1_capture.odb: export FLOW_TO   := 6_1_capture
+$(TOP_BUILD)/6_1_capture.odb: $(TOP_BUILD)/6_1_capture.key $(TOP_BUILD)/6_1_shift.odb
+	$(call pnr,$(TOP_FLOW)/cts_mode.tcl,$(TOP_BUILD)/6_1_capture.log,$(TOP_THREADS),$(TOP_CPUS))
+
+$(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_2_groute.key $(TOP_BUILD)/6_1_capture.odb
+	$(call pnr,$(TOP_FLOW)/groute.tcl,$(TOP_BUILD)/6_2_groute.log,$(TOP_THREADS),$(TOP_CPUS))
+
+$(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/6_3_route.def &: $(TOP_BUILD)/6_3_route.key $(TOP_BUILD)/6_2_groute.odb
+	$(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/6_3_route.log,$(TOP_THREADS),$(TOP_CPUS))
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: \
+  $(TOP_BUILD)/6_final.key $(TOP_BUILD)/6_3_route.odb
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_final.log,$(TOP_THREADS),$(TOP_CPUS))
+
+# GDS: the routed DEF merged with the cells' and the slice's layouts. The
+# slice's GDS is the slice's own build, read as it stands and never remade
+# from here.
+TOP_SLICE_GDS ?= build/$(TOP_SLICE)/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def scripts/stream_gds.py
+	$(call check_inputs,$(TOP_SLICE_GDS))
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $< --tech $(KIT_LAYOUT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEF) $(TOP_SLICE_LEF) \
+	  --gds $(KIT_CELL_GDS) $(TOP_SLICE_GDS) \
+	  --allow-empty '$(MACRO_NAME)' --out $@ >$(@:.gds=_gds.log) 2>&1 || { cat $(@:.gds=_gds.log); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -115,16 +186,33 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.def $(TOP_FLOW)/image.tcl
 	  || { tail -20 $(@:.png=_image.log); exit 1; }
 	magick $(@:.png=_full.png) -resize 50% -colors 32 -define png:compression-level=9 $@
 
+# The routed top with its signal and clock wires
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/image.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$(@:.png=_full.png) FLOW_IMAGE_WIRES=1 TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(TOP_FLOW)/image.tcl >$(@:.png=_image.log) 2>&1 \
+	  || { tail -20 $(@:.png=_image.log); exit 1; }
+	magick $(@:.png=_full.png) -resize 50% -colors 32 -define png:compression-level=9 $@
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top early-top check-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top check-top image-top \
+  image-final-top signoff-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
+cts-top: $(TOP_BUILD)/6_1_capture.odb
+route-top: $(TOP_BUILD)/6_3_route.odb
+final-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 image-top: $(TOP_BUILD)/4_place.png
+image-final-top: $(TOP_BUILD)/6_final.png
+
+# Whole sign-off of the final layout, after the slice's own; it takes most
+# of the machine, so it runs alone
+signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
+	signoff run signoff/$(TOP).toml
 
 # Constraints and taps before routing, on the placed DEF
 early-top: $(TOP_BUILD)/4_place.def

@@ -42,9 +42,11 @@ set drop_band               8.1
 set drop_segments           8
 
 # Pins: ALU and bank ports on the layer of the slice pin below them,
-# horizontal pair on the west and east edges
+# horizontal pair on the west and east edges. At 0.5 um deep, a port's
+# inner end came within the end-of-line keep-out of the supply vias on the
+# next rail (0.54 um); at 0.4 it ends between the rails.
 set pin_horizontal_layers   {M4 M6}
-set pin_depth               0.5
+set pin_depth               0.4
 set pin_edge_margin         2.0
 
 # ----------------------------------------------------------------------------
@@ -71,6 +73,11 @@ set pdn_m9_width            1.6
 set pdn_m9_pitch            25.0
 set pdn_m9_offset           3.0
 
+# The top's M5 and M6 straps stop this far short of the slices. Ending at
+# a slice's edge, they broke end-of-line rules against the wires into the
+# slice's pins there.
+set pdn_slice_halo          {1.0 0.54}
+
 # Via cut pitches above M6, which the kit's rules need
 set pdn_m6_m7_cut_pitch     {0.34 0.08}
 set pdn_m8_m9_cut_pitch     0.114
@@ -87,6 +94,18 @@ set route_clock_bottom      M4
 set hold_nets_pattern       hold_alu*
 set hold_layers             M4-M6
 
+# Global route: each layer's capacity kept back for the detailed router
+set route_layer_adjustment  0.2
+set route_congestion_iterations 100
+set route_end_iterations    64
+
+# Fillers only after routing; decaps carry M1 that can meet routed wires
+set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO: the slack it aims for on extracted wires, in ps
+set eco_setup_margin        0
+set eco_hold_margin         0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -94,9 +113,51 @@ set hold_layers             M4-M6
 set place_density           0.55
 set place_seed              1
 
+# Signal wires are estimated on these layers before routing
+set estimate_signal_layers  {M2 M3 M4 M5}
+
 # One buffer a port, small enough for the strips; repair sizes it up
 set port_buffer_cell        BUFx2_ASAP7_75t_L
 
 # Nets with more pins than this (the clocks before their trees) join no
 # clusters when repair cells are given to the regions
 set cluster_net_limit       1000
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 127 run through the slices, 16 a slice; 128 to 135 are the
+# top's own, and 135 ends in the TAP's segment of the RTL
+set scan_enable_port        scan_en
+set scan_in_port            scan_in
+set scan_out_port           scan_out
+set scan_slice_chains       16
+set scan_top_chains         8
+set scan_tap_chain          135
+set scan_out_buffer         BUFx2_ASAP7_75t_L
+
+# TAP registers with an asynchronous reset, scanned by the RTL's own mux:
+# they keep their cells, and the rising-edge ones count into chain 135
+set scan_rtl_flops          {u_tap.regs* u_tap.tdo_q*}
+set scan_tap_segment        u_tap.regs*
+
+# Lockup latch ahead of each slice chain, open while clk is low
+set scan_lockup_cell        DLLx1_ASAP7_75t_L
+set scan_lockup_clock       clk
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Skew and slew in ps at SS. The tree builder takes the slices' insertion
+# delay from their timing views, so their clock pins are reached early.
+set cts_root_buffer         BUFx12f_ASAP7_75t_L
+set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew            30
+set cts_max_slew            60
+
+# Repair behind the tree, in ps, at SS and FF together
+set repair_setup_margin     10
+set repair_hold_margin      5
+set repair_hold_buffer_percent 20
