@@ -90,6 +90,10 @@ read_parasitics 0
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
+# Skew over the top's and the slices' registers together
+report_clock_skew -digits 1 >> $report
+report_clock_latency -digits 1 >> $report
+
 set failures {}
 foreach corner $corners {
     set setup [worst_slack -max -corner $corner]
