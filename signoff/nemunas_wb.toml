@@ -11,7 +11,8 @@ slice_views = "build/wb_slice/views"
 
 [files]
 synth = "build/nemunas_wb/1_synth.v"
-def = "build/nemunas_wb/4_place.def"
+def = "build/nemunas_wb/6_final.def"
+gds = "build/nemunas_wb/6_final.gds"
 
 # Modes: the first is the main one
 [[mode]]
@@ -48,6 +49,65 @@ name = "wb_slice"
 lef = "$slice_views/wb_slice.lef"
 gds = "build/wb_slice/6_final.gds"
 lib = { slow = "$slice_views/wb_slice_ss.lib", typical = "$slice_views/wb_slice_tt.lib", fast = "$slice_views/wb_slice_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bumps in one 50 um array over the die, VDD and VSS in a checkerboard,
+# 11 columns from x = 21.75 um and 4 rows from y = 26.79 um. Each bump
+# centre lies midway between a VDD and a VSS strap on M9, 6.25 um from
+# each, so that its 16 um pad covers a strap of its own net; the feed
+# points are three on that strap under the pad, 6 um apart.
+[power]
+sources.VDD = [
+    ["M9", 15.500, 20.79], ["M9", 15.500, 26.79], ["M9", 15.500, 32.79],
+    ["M9", 115.500, 20.79], ["M9", 115.500, 26.79], ["M9", 115.500, 32.79],
+    ["M9", 215.500, 20.79], ["M9", 215.500, 26.79], ["M9", 215.500, 32.79],
+    ["M9", 315.500, 20.79], ["M9", 315.500, 26.79], ["M9", 315.500, 32.79],
+    ["M9", 415.500, 20.79], ["M9", 415.500, 26.79], ["M9", 415.500, 32.79],
+    ["M9", 515.500, 20.79], ["M9", 515.500, 26.79], ["M9", 515.500, 32.79],
+    ["M9", 65.500, 70.79], ["M9", 65.500, 76.79], ["M9", 65.500, 82.79],
+    ["M9", 165.500, 70.79], ["M9", 165.500, 76.79], ["M9", 165.500, 82.79],
+    ["M9", 265.500, 70.79], ["M9", 265.500, 76.79], ["M9", 265.500, 82.79],
+    ["M9", 365.500, 70.79], ["M9", 365.500, 76.79], ["M9", 365.500, 82.79],
+    ["M9", 465.500, 70.79], ["M9", 465.500, 76.79], ["M9", 465.500, 82.79],
+    ["M9", 15.500, 120.79], ["M9", 15.500, 126.79], ["M9", 15.500, 132.79],
+    ["M9", 115.500, 120.79], ["M9", 115.500, 126.79], ["M9", 115.500, 132.79],
+    ["M9", 215.500, 120.79], ["M9", 215.500, 126.79], ["M9", 215.500, 132.79],
+    ["M9", 315.500, 120.79], ["M9", 315.500, 126.79], ["M9", 315.500, 132.79],
+    ["M9", 415.500, 120.79], ["M9", 415.500, 126.79], ["M9", 415.500, 132.79],
+    ["M9", 515.500, 120.79], ["M9", 515.500, 126.79], ["M9", 515.500, 132.79],
+    ["M9", 65.500, 170.79], ["M9", 65.500, 176.79], ["M9", 65.500, 182.79],
+    ["M9", 165.500, 170.79], ["M9", 165.500, 176.79], ["M9", 165.500, 182.79],
+    ["M9", 265.500, 170.79], ["M9", 265.500, 176.79], ["M9", 265.500, 182.79],
+    ["M9", 365.500, 170.79], ["M9", 365.500, 176.79], ["M9", 365.500, 182.79],
+    ["M9", 465.500, 170.79], ["M9", 465.500, 176.79], ["M9", 465.500, 182.79],
+]
+sources.VSS = [
+    ["M9", 78.000, 20.79], ["M9", 78.000, 26.79], ["M9", 78.000, 32.79],
+    ["M9", 178.000, 20.79], ["M9", 178.000, 26.79], ["M9", 178.000, 32.79],
+    ["M9", 278.000, 20.79], ["M9", 278.000, 26.79], ["M9", 278.000, 32.79],
+    ["M9", 378.000, 20.79], ["M9", 378.000, 26.79], ["M9", 378.000, 32.79],
+    ["M9", 478.000, 20.79], ["M9", 478.000, 26.79], ["M9", 478.000, 32.79],
+    ["M9", 28.000, 70.79], ["M9", 28.000, 76.79], ["M9", 28.000, 82.79],
+    ["M9", 128.000, 70.79], ["M9", 128.000, 76.79], ["M9", 128.000, 82.79],
+    ["M9", 228.000, 70.79], ["M9", 228.000, 76.79], ["M9", 228.000, 82.79],
+    ["M9", 328.000, 70.79], ["M9", 328.000, 76.79], ["M9", 328.000, 82.79],
+    ["M9", 428.000, 70.79], ["M9", 428.000, 76.79], ["M9", 428.000, 82.79],
+    ["M9", 528.000, 70.79], ["M9", 528.000, 76.79], ["M9", 528.000, 82.79],
+    ["M9", 78.000, 120.79], ["M9", 78.000, 126.79], ["M9", 78.000, 132.79],
+    ["M9", 178.000, 120.79], ["M9", 178.000, 126.79], ["M9", 178.000, 132.79],
+    ["M9", 278.000, 120.79], ["M9", 278.000, 126.79], ["M9", 278.000, 132.79],
+    ["M9", 378.000, 120.79], ["M9", 378.000, 126.79], ["M9", 378.000, 132.79],
+    ["M9", 478.000, 120.79], ["M9", 478.000, 126.79], ["M9", 478.000, 132.79],
+    ["M9", 28.000, 170.79], ["M9", 28.000, 176.79], ["M9", 28.000, 182.79],
+    ["M9", 128.000, 170.79], ["M9", 128.000, 176.79], ["M9", 128.000, 182.79],
+    ["M9", 228.000, 170.79], ["M9", 228.000, 176.79], ["M9", 228.000, 182.79],
+    ["M9", 328.000, 170.79], ["M9", 328.000, 176.79], ["M9", 328.000, 182.79],
+    ["M9", 428.000, 170.79], ["M9", 428.000, 176.79], ["M9", 428.000, 182.79],
+    ["M9", 528.000, 170.79], ["M9", 528.000, 176.79], ["M9", 528.000, 182.79],
+]
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -121,13 +181,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains and the slices' west-head segments are stitched after placement"
 
-# Until the top's chains are stitched, their ports are tied off in the RTL
+# Lockup latches: one ahead of each slice chain's entry, open while clk is
+# low, between the last west-head flop and the slice's first flop
 [[allow]]
-what = "constant_output"
-names = ["scan_out[128]", "scan_out[129]", "scan_out[130]", "scan_out[131]", "scan_out[132]", "scan_out[133]", "scan_out[134]"]
-reason = "the top's chains 128 to 134 are stitched in layout; the RTL ties their outputs to 0"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[128]", "scan_in[129]", "scan_in[130]", "scan_in[131]", "scan_in[132]", "scan_in[133]", "scan_in[134]"]
-reason = "the top's chains 128 to 134 are stitched in layout; the RTL leaves their inputs unread"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the 128 slice chains (DLLx1, transparent on the low phase of clk), so that the head segment's last rising-edge flop hands its bit to the slice's first rising-edge flop half a cycle apart and shift hold holds across the clock skew between the top and the slices"
