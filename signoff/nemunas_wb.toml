@@ -173,13 +173,16 @@ reason = "the 72 fail flags are loaded at the end of a run and held; the status 
 # Scan
 # ----------------------------------------------------------------------------
 
-# The top's chains 128 to 134 and the head segments of the slices' chains
-# are stitched in layout; the RTL carries the ports with their outputs tied
+# The top's chains and the head segments of the slices' chains are
+# stitched in layout; the RTL carries the ports and ties the outputs of
+# chains 128 to 134. Each slice's scan inputs come from a lockup latch in
+# the layout and from the ports in the RTL. The slice ignores them while
+# scan_en is low, so they are held too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan chains and the slices' west-head segments are stitched after placement"
+reason = "the top's scan chains, the slices' west-head segments and their lockup latches are stitched after placement; with scan_en low no slice reads its scan inputs"
 
 # Lockup latches: one ahead of each slice chain's entry, open while clk is
 # low, between the last west-head flop and the slice's first flop
