@@ -6,6 +6,9 @@
 
 CI_OUT := build/signoff
 
+# The levels' rules are read after this file, so prerequisites expand late
+.SECONDEXPANSION:
+
 .PHONY: ci-function ci-slice-design ci-early-top
 
 # Testbench, coverage, mutants and the design files of both levels
@@ -14,5 +17,5 @@ ci-function:
 	signoff run signoff/wb_slice.toml --only lock,design --out $(CI_OUT)/ci.slice-design
 
 # The top's constraints against its limits, on its synthesized netlist
-ci-early-top: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/nemunas_wb.toml --early $< --out $(CI_OUT)/ci.early-top
+ci-early-top: $$(TOP_BUILD)/1_synth.v
+	signoff run signoff/nemunas_wb.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/ci.early-top
