@@ -25,3 +25,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,fail; top's bench named; gatesim fails on the router skid's assertion
 2026-12-20-slice-signoff,291f303,slice,signoff,43.2,,4.0,,0,2446.6,16458,open; gatesim pending; 19.4 mW; IR drop 0.41%; recorded in runs/signoff.csv
 2026-12-20-slice-signoff,03f7acf,slice,signoff,43.2,,4.0,,0,2446.6,16458,SIGNOFF PASS; 27 checks passed
+2026-12-20-top-scan,7095b3f,top,place,-139.3,-17733.2,12.1,,,5873.6,37916,136 chains of 283 to 291 (1.39%); head segments of 25; 128 lockup latches; scan-top passes on the placed and final netlists
+2026-12-20-top-route,7095b3f,top,cts,0,0,5.0,,,7608.5,73691,SS and FF; regions removed before the tree (207 ps of skew with them); 11241 hold buffers; shift and capture hold repaired after
+2026-12-20-top-route,7095b3f,top,groute,-108.4,-1479.7,7.3,793,,,,repaired on the global routes from -384.7 ps; tracks over the adjusted capacity only
+2026-12-20-top-route,7095b3f,top,route,,,,1081,451754,,,trial; 22129 nets over 30 um kept to M4 to M7
+2026-12-20-top-route,7095b3f,top,route,-169.0,-1553.2,6.2,,0,,,extracted; slice halo of 1.0 x 0.54 um and 0.4 um ports cleared 114 violations
+2026-12-20-top-route,7095b3f,top,final,-349.5,-1877.8,6.2,793,0,9148.2,81488,ECO without repair_design; misses in the north port strip over u_slice_3; GDS merged with the slice's
+2026-12-20-top-route,6481fed,top,flat,-351.6,,0.0,,,,,flat timing with the slices' netlists and SPEF; func mbist capture tap miss setup at SS; shift passes
