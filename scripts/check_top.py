@@ -225,7 +225,7 @@ def main():
     def registers(patterns):
         found = []
         for name, (master, x, y, orient) in comps.items():
-            if x is None or "DFF" not in master:
+            if x is None or not ("DFF" in master or master.startswith("SDF")):
                 continue
             if any(re.match(pattern.replace(".", r"\.").replace("*", ".*") + "$", name)
                    for pattern in patterns.split()):
