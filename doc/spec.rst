@@ -540,13 +540,29 @@ estimate, so the macro power on the die is 86.4 mW (10.8 mW a slice). The
 kit's macro view carries placeholder power tables, so the flow and sign-off
 read a run-time copy of it without power groups.
 
-11 Sizes
-========
+11 Sizes and RTL freeze
+=======================
 
-The planned cell counts are 22,000 a slice with 64 tracker entries and about
-28,000 for the top's own logic. The first synthesis and the tracker sizing are
-recorded in the run records, and this section takes their figures once the
-design is placed.
+The RTL was frozen at commit ``e2d6f13``. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outlines at freeze, and the cell counts that the layouts reached, are listed
+below. Utilization counts cells, taps and macros (or slices) over the core.
+
+==================  =====================  =====================  =============  ==========
+Level               Die (um)               Core (um)              Utilization    Cells
+==================  =====================  =====================  =============  ==========
+``wb_slice``        120.366 x 61.020       118.206 x 58.860       56.2% at the   16,458
+                                                                  floorplan,     routed
+                                                                  65.6% routed
+``nemunas_wb``      535.464 x 203.580      535.464 x 203.580      59% placed     81,488
+                                                                                 routed
+==================  =====================  =====================  =============  ==========
+
+The plan's 22,000 cells a slice and 28,000 for the top are not met as
+planned: the slice has fewer cells, and the top's hold buffers behind its
+input ports (19,038) more than make up the difference. Eight routed slices
+and the routed top hold about 213,000 cells. The figures come from the run
+records of the slice's and the top's routing.
 
 12 Scan
 =======
