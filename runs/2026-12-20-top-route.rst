@@ -129,8 +129,27 @@ router takes long detours. Lines from the report::
 
 Each net there carries about 30 fF, some 170 um of wire, for cells 10 um
 apart. A second ECO on the final database found nothing to change for
-``bank_data[1589]``. The strip needs more room (a taller strip or fewer
-hold buffers in it) before the top can meet timing.
+``bank_data[1589]``.
+
+The strip fills with hold buffers from west to east. The cells of the
+north strip in 20 um bins of x are counted below from the final DEF.
+
+=============  ===========  ============  =============
+x (um)         Cells        Hold buffers  Column
+=============  ===========  ============  =============
+40 to 60       232          9             0
+160 to 180     399          178           1
+340 to 360     500          295           2
+500 to 520     505          317           3
+=============  ===========  ============  =============
+
+An ALU input of column 3 takes about three hold cells, against one in
+three inputs of column 0, because the eastern slices' registers see the
+clock later than the mean arrival that the port delays count from. A trial
+with port strips of 4.05 um (15 rows) in place of 2.7 um did not help:
+its global routes kept -418.1 ps after repair, and its detailed route read
+-312.9 ps with a total of -141,096.5 ps, so the strips stay at 2.7 um. A
+tree that brings the eastern slices' pins earlier is the next step.
 
 5 Flat timing
 =============

@@ -32,3 +32,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-route,7095b3f,top,route,-169.0,-1553.2,6.2,,0,,,extracted; slice halo of 1.0 x 0.54 um and 0.4 um ports cleared 114 violations
 2026-12-20-top-route,7095b3f,top,final,-349.5,-1877.8,6.2,793,0,9148.2,81488,ECO without repair_design; misses in the north port strip over u_slice_3; GDS merged with the slice's
 2026-12-20-top-route,6481fed,top,flat,-351.6,,0.0,,,,,flat timing with the slices' netlists and SPEF; func mbist capture tap miss setup at SS; shift passes
+2026-12-20-top-route,ffebbcd,top,route,-312.9,-141096.5,5.6,,,,,trial; port strips of 4.05 um; -418.1 ps on the global routes after repair
