@@ -33,3 +33,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-route,7095b3f,top,final,-349.5,-1877.8,6.2,793,0,9148.2,81488,ECO without repair_design; misses in the north port strip over u_slice_3; GDS merged with the slice's
 2026-12-20-top-route,6481fed,top,flat,-351.6,,0.0,,,,,flat timing with the slices' netlists and SPEF; func mbist capture tap miss setup at SS; shift passes
 2026-12-20-top-route,ffebbcd,top,route,-312.9,-141096.5,5.6,,,,,trial; port strips of 4.05 um; -418.1 ps on the global routes after repair
+2026-12-20-top-signoff,c293eda,top,signoff,-333.0,,-69.3,,0,9148.2,81488,fail; unfinished when recorded; slack electrical ir equiv rtl fail; drc lvs power grid placement pass; equiv and rtl pass after the scan hold
