@@ -54,10 +54,12 @@ band under the slice's ``scan_in`` pin. The latch is transparent while
 ``clk`` is low, so the head's last flop hands its bit over half a cycle
 before the slice's first flop takes it. The rest of the top's flops are cut
 in turn from west to east into chains 128 to 135, and chain 135 ends in
-``u_tap``, whose scan input now follows the chain's 130 flops. Each
-synchronizer's first stage stands straight ahead of its second stage, so no
-chain ends on one. The 18 flops of the ``tck`` domain are clocked from
-``clk`` through the test clock mux in shift and sit on chain 135.
+``u_tap``, whose scan input now follows the chain's 130 flops. Where both
+stages of a synchronizer share a chain, the first stands straight ahead of
+the second, and no chain ends on a first stage. The 18 flops of the ``tck``
+domain are clocked from ``clk`` through the test clock mux in shift and sit
+on chains 134 and 135. The crossings check of sign-off passes with the
+chains in place.
 
 The stitch writes a report of lengths, latches and order
 (``build/nemunas_wb/scan_chains.rpt``) and a description for test
