@@ -451,6 +451,9 @@ Ports                        Edge    Budget
 ``scan_*``                   W, E    30% of the period
 ===========================  ======  ====================================
 
+In shift and capture the test clock mux runs the TAP on ``clk``, so its ports
+are timed against ``clk`` there, with the same budgets.
+
 8.2 Slice
 ---------
 
