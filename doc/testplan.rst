@@ -13,7 +13,8 @@ The testbench ``nemunas_wb_tb`` checks ``nemunas_wb`` as a black box at the
 ports of the interface document (*Nemunas-WB Interface*, section 2). It holds
 one instance of the design, ``dut``, with its parameters as written. All
 stimulus comes from a seeded generator inside the bench, so a run needs no
-input files and writes none, and it runs the same in Verilator and in Poppy.
+input files and writes none, and it runs the same in Verilator and in the project's four-state
+simulator (see ``tools/README.rst``).
 The bench is started from the project's root.
 
 Its files are listed below, in compile order after the design and the macro
@@ -353,7 +354,7 @@ Check           Fault                                                     Run   
 ``mbist``       TAP reset during a run left out                           mbist         mbist
 ``mbist``       run looked for only after ``tck`` restarts                mbist         mbist
 ``x``           ``rel_valid[1]`` driven unknown every 500 cycles, in      streams       x
-                Poppy
+                the four-state simulator
 ``halves``      halves expected two cycles apart                          streams       halves
 ``watchdog``    ``+max_cycles=300``                                       streams       watchdog
 ``timeout``     every write of bank 2 dropped after 300 cycles            streams       timeout, arbiter,
@@ -366,11 +367,11 @@ Check           Fault                                                     Run   
 
 The runs on the RTL are listed below. Verilator built the bench as the
 sign-off does (``--x-initial unique``, ``-O1``), and its time is the CPU time
-that Verilator reports. Poppy ran each run with ``poppy sim -f FILES.f --top
-nemunas_wb_tb --threads 1``, and its time is the wall time.
+that Verilator reports. The four-state simulator ran each run on one
+thread, and the column headed Other gives its wall time.
 
 ======================================================  ======  =========  ======  ======
-Run                                                     Edges   Verilator  Poppy   Result
+Run                                                     Edges   Verilator  Other   Result
 ======================================================  ======  =========  ======  ======
 ``+test=streams``                                       1,149   0.05 s     0.74 s  pass
 ``+test=aging``                                         2,233   0.09 s     0.80 s  pass
