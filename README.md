@@ -15,9 +15,12 @@ at-speed MBIST control and eight copies of one hardened partition, `wb_slice`
 ## Targets and results
 
 The design is **not signed off**. The slice `wb_slice` gives SIGNOFF PASS. The
-top `nemunas_wb` is routed and has been through a whole sign-off run, which
-fails on setup in the north port strip, the slew of `test_mode`, hold in the
-test modes and IR drop; each miss stands in `signoff/pending` with its figure.
+top `nemunas_wb` is routed, and its whole sign-off run fails on setup in the
+north port strip, the slew of `test_mode`, hold in the test modes and IR drop;
+each miss stands in `signoff/pending` with its figure. That run had not given
+its verdict after about two hours, when its timing audits (routing, clocks,
+sdc, constrained, exceptions) were still running, so those checks of the
+routed top are not yet reported.
 The table gives the targets of the requirements against the figures measured;
 the run that made each figure is named. The figures come from commits up to
 `effaaea`, as each run record states.
@@ -36,7 +39,7 @@ the run that made each figure is named. The figures come from commits up to
 | Tracker entries | 32 to 96 | 96 | `runs/2026-12-20-tracker-size.rst` |
 | Slice outline | 2:1 at 56% starting utilization | 118.2 x 58.9 um core at 56.2% | `runs/2026-12-20-slice-place-96.rst` |
 | Channels between slices | at most 10 um | 4.05 um | `runs/2026-12-20-top-floorplan.rst` |
-| Routing layers | slice to M6, top to M7, M8 and M9 power | as required | both sign-off runs (routing) |
+| Routing layers | slice to M6, top to M7, M8 and M9 power | slice as required; top signals on M2 to M7 by its router, not yet judged by sign-off | `runs/2026-12-20-slice-signoff.rst`, `runs/2026-12-20-top-route.rst` |
 | SLVT share | at most 32% of cells | whole die 12.4%; slice 0.2%; the top's own cells 32.1% | `make vt-top CHECK_TOP_STAGE=6_final` |
 | Static IR drop (estimate) | 0.6% slice, 1.8% top | slice 0.41%; top 19.8% VDD, 10.7% VSS | `runs/2026-12-20-slice-signoff.rst`, `runs/2026-12-20-top-signoff.rst` |
 | Scan | 136 chains within 2%, lockup latches | 136 chains of 283 to 291 (1.39%), 128 lockup latches, shift passes on the routed netlists | `runs/2026-12-20-top-scan.rst` |
