@@ -105,7 +105,18 @@ their own (``--only equiv,rtl --out build/signoff/top_logic``)::
    PASS  rtl          6 of 6 items passed
          note: compared only with scan_en = 0, u_slice_*/scan_in* = 0
 
-5 Not checked
+5 Checks still to report
+========================
+
+A second run of the checks that had not reported (``--only
+routing,clocks,sdc,constrained,levels,goals -j 8 --out
+build/signoff/lead.top-rest``) was started at 10:13 on the same layout and
+stopped at 10:59, before its end, with its timing audits of every mode and
+corner still running two at a time. Routing, clocks, sdc, constrained,
+exceptions, levels, goals and record of the routed top are therefore not
+reported; a whole run of the top needs more than two hours here.
+
+6 Not checked
 =============
 
 Flat timing across the slices is not judged here; ``make flat-top`` gives
