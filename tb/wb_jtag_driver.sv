@@ -88,27 +88,24 @@ module wb_jtag_driver (
     for (int i = 0; i < cycles; i++) step(1'b0, 1'b0, unused);
   endtask
 
+  // TMS walk, first bit leftmost, with TDI low
+  task automatic walk(input int count, input logic [7:0] path);
+    logic unused;
+    for (int i = count - 1; i >= 0; i--) step(path[i], 1'b0, unused);
+  endtask
+
   // Register scans from Run-Test/Idle back to Run-Test/Idle
   task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
-    logic unused;
-    step(1'b1, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(4, 8'b1100);
     for (int i = 0; i < 4; i++) step(i == 3, code[i], captured[i]);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(2, 8'b10);
   endtask
 
   task automatic scan_dr(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
-    logic unused;
     data_out = '0;
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(3, 8'b100);
     for (int i = 0; i < length; i++) step(i == length - 1, data_in[i], data_out[i]);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(2, 8'b10);
   endtask
 
   // Scans that pause once, and captures that go straight to Exit1
@@ -121,50 +118,32 @@ module wb_jtag_driver (
 
   task automatic scan_ir_paused(input logic [3:0] code, output logic [3:0] captured);
     logic unused;
-    step(1'b1, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(4, 8'b1100);
     for (int i = 0; i < 4; i++) begin
       step(i == 1 || i == 3, code[i], captured[i]);
       if (i == 1) pause(unused);
     end
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(2, 8'b10);
   endtask
 
   task automatic scan_dr_paused(input int length, input int pause_after, input logic [127:0] data_in,
                                 output logic [127:0] data_out);
     logic unused;
     data_out = '0;
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(3, 8'b100);
     for (int i = 0; i < length; i++) begin
       step(i == pause_after - 1 || i == length - 1, data_in[i], data_out[i]);
       if (i == pause_after - 1 && i != length - 1) pause(unused);
     end
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(2, 8'b10);
   endtask
 
   task automatic skip_dr();
-    logic unused;
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(5, 8'b10110);
   endtask
 
   task automatic skip_ir();
-    logic unused;
-    step(1'b1, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+    walk(6, 8'b110110);
   endtask
 
   // Asynchronous TAP reset, with TMS and TDI wandering while it is low
