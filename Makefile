@@ -21,3 +21,22 @@ include $(sort $(wildcard flow/*/rules.mk))
 
 build/views build/logs:
 	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on the slice and then on the top,
+# one run at a time, and the project's own checks of the routed netlists.
+# Every step runs; the target fails if any of them failed.
+
+SIGNOFF_STEPS := signoff-slice signoff-top \
+  scan-slice scan-top mbist-slice mbist-top vt-slice vt-top reset-x flat-top
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step CHECK_SLICE_STAGE=6_final CHECK_TOP_STAGE=6_final || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
