@@ -25,6 +25,16 @@ proc hook_cts_limits {skew slew} {
     return [list -max_skew $skew -max_slew $slew]
 }
 
+# Hold repair on global routes pads only the ends that miss. By default it
+# also pads ends that meet hold narrowly: with one end missing by 0.01 ps it
+# added 5,937 buffers, 5,159 of them in the port strips.
+proc hook_groute_repair {kind} {
+    if {$kind eq "hold"} {
+        return -hold_missed_only
+    }
+    return {}
+}
+
 # Repair options of an ECO on a routed database: setup repair changes few
 # cells at a time, and hold repair pads only the ends that miss
 proc hook_eco_repair {kind} {
