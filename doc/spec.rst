@@ -484,6 +484,12 @@ Ports              Dir     Delay    Derivation
 The clock latency of the slice is taken into the top's tree, so these delays
 count from the mean clock arrival at the slice's registers.
 
+Every input holds against data at the mean arrival, except ``alu_*``, which
+holds against data 30 ps ahead of it. At the top these inputs come straight
+from ports whose hold counts from the mean arrival, under a 5% derate on some
+450 ps of clock tree at SS, and the port strips have no room for hold cells.
+The slice pads them instead.
+
 9 Floorplan
 ===========
 

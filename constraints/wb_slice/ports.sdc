@@ -31,8 +31,12 @@ set_output_delay {*}$outside -max [port_budget 600] [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 
 # ALU results and bank writes on the outer edge
+# The ALU inputs hold against data 30 ps ahead of the mean clock. At the
+# top they come from ports whose hold counts from the mean arrival, under
+# a 5% derate on some 450 ps of tree, so the slice pads them itself and the
+# port strips, which have no room, need no hold cells for them.
 set_input_delay {*}$outside -max [port_budget 550] $alu_inputs
-set_input_delay {*}$outside -min 0 $alu_inputs
+set_input_delay {*}$outside -min -30 $alu_inputs
 set_output_delay {*}$outside -max [port_budget 450] $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 
