@@ -205,12 +205,17 @@ save_stage 4_global
 # Ports and repair
 # ----------------------------------------------------------------------------
 
-# One buffer at every port, in the strips and the edge columns. test_mode
-# and scan_en are held by case analysis, so repair buffers their trees.
+# One buffer at every port, in the strips and the edge columns. The flow's
+# SDC holds test_mode and scan_en by case analysis, and a port so held gets
+# no buffer, nor its net a repair: test_mode crossed the die from the port
+# alone (3.7 ns of slew). They are freed for the port buffers and the
+# repair, and held again behind it.
+unset_case_analysis [get_ports $case_ports]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 join_port_buffers
-repair_design -case_ports
+repair_design
+read_constraints
 join_groups
 clear_regions
 detailed_placement

@@ -119,6 +119,9 @@ set estimate_signal_layers  {M2 M3 M4 M5}
 # One buffer a port, small enough for the strips; repair sizes it up
 set port_buffer_cell        BUFx2_ASAP7_75t_L
 
+# Ports that the flow's SDC holds by case analysis
+set case_ports              {test_mode scan_en}
+
 # Nets with more pins than this (the clocks before their trees) join no
 # clusters when repair cells are given to the regions
 set cluster_net_limit       1000
