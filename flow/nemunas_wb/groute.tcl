@@ -27,8 +27,9 @@ global_route \
 estimate_parasitics -global_routing
 report_stage 6_2_groute_first
 global_route -start_incremental
-repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
+repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap {*}[run_hook groute_repair setup]
+repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $repair_hold_buffer_percent \
+    {*}[run_hook groute_repair hold]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion_final.rpt
 check_placement -verbose

@@ -164,3 +164,9 @@ set cts_max_slew            60
 set repair_setup_margin     10
 set repair_hold_margin      5
 set repair_hold_buffer_percent 20
+
+# On global routes hold is repaired to no margin. With the tree's 5 ps, it
+# padded some 6,500 port ends that met hold narrowly, in the port strips,
+# and the strips' setup paths then took detours; the ECO pads what the
+# routed wires leave short.
+set groute_hold_margin      0
