@@ -1,11 +1,21 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    timing and slew ECO on the routed top
+# eco.tcl    timing ECO on the routed top, one mode a run
 # ----------------------------------------------------------------------------
+# Run once a mode, with FLOW_SDC naming the mode's constraints, from the
+# stage FLOW_FROM to the stage FLOW_TO: the test modes first, for hold
+# alone (FLOW_ECO_REPAIRS = hold), and func last, for setup, hold and the
+# SLVT share. Hold in shift and capture moved by up to 70 ps between the
+# tree's repair and the routed database, and an ECO that timed func alone
+# left it missed.
 
 source flow/nemunas_wb/load.tcl
 
+set from_stage [env_value FLOW_FROM]
+set to_stage   [env_value FLOW_TO]
+set repairs    [env_value FLOW_ECO_REPAIRS "setup hold"]
+
 set ::clock_tree_built 1
-load_top_stage 6_3_route {SS FF}
+load_top_stage $from_stage {SS FF}
 set_routing_layers -signal $route_bottom_layer-$route_top_layer \
     -clock $route_clock_bottom-$route_top_layer
 set hold_nets [get_nets -of_objects [get_ports $hold_nets_pattern]]
@@ -14,7 +24,7 @@ run_hook net_layers $hold_nets $hold_layers
 # The routed wires' parasitics come from the route stage's SPEF, because
 # extraction in this session would drop the router's patches from the
 # database that is saved below
-read_spef $build_dir/6_3_route.spef
+read_spef $build_dir/$from_stage.spef
 
 proc violations {} {
     list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
@@ -25,11 +35,74 @@ lassign [violations] setup hold slews loads
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
     $setup $hold $slews $loads]
 
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $loads} {
+# A cell's footprint: its master without the threshold flavour, whose
+# layouts share one outline and pins
+proc footprint {inst} {
+    regsub {_(SL|L|R)$} [[$inst getMaster] getName] {} name
+    return $name
+}
+
+# SLVT cells back to LVT in place, those with the most setup slack first,
+# a group at a time while the worst slack stays at the margin; a group that
+# takes it under is put back, and the recovery ends there
+proc recover_threshold {target group} {
+    set counted 0
+    set slvt {}
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {[regexp {^(TAP|FILLER|DECAP)} $master] || $master eq $::slice_master} {
+            continue
+        }
+        incr counted
+        if {![regexp {^(.*_ASAP7_75t)_SL$} $master -> base]} {
+            continue
+        }
+        set slack 1e9
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set value [get_property $pin slack_max]
+            if {$value ne "" && $value ne "INF" && $value < $slack} {
+                set slack $value
+            }
+        }
+        lappend slvt [list $slack [get_full_name $cell] $master ${base}_L]
+    }
+    set share [expr {double([llength $slvt]) / $counted}]
+    puts [format "eco: %d of %d cells in SLVT (%.1f%%)" [llength $slvt] $counted [expr {100 * $share}]]
+
+    set slvt [lsort -real -decreasing -index 0 $slvt]
+    set swapped 0
+    while {$share > $target && $swapped < [llength $slvt]} {
+        set chunk [lrange $slvt $swapped [expr {$swapped + $group - 1}]]
+        foreach entry $chunk {
+            replace_cell [lindex $entry 1] [lindex $entry 3]
+        }
+        if {[worst_slack -max] < $::eco_setup_margin} {
+            foreach entry $chunk {
+                replace_cell [lindex $entry 1] [lindex $entry 2]
+            }
+            break
+        }
+        incr swapped [llength $chunk]
+        set share [expr {double([llength $slvt] - $swapped) / $counted}]
+    }
+    puts [format "eco: %d cells back to LVT, SLVT now %.1f%%" $swapped [expr {100 * $share}]]
+}
+
+set wants_setup [expr {"setup" in $repairs && $setup < $eco_setup_margin}]
+set wants_hold  [expr {"hold" in $repairs && $hold < $eco_hold_margin}]
+set wants_power [expr {"power" in $repairs}]
+if {$wants_setup || $wants_hold || $wants_power} {
     # Cells and places before the edits
     set before [dict create]
     foreach inst [[block] getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
+    }
+
+    # The repairs of the tree and the routes took a third of the top's
+    # cells to SLVT, over the limit of 32%. Cells off the critical paths go
+    # back to LVT in place: the two share each outline, so no wire moves.
+    if {$wants_power} {
+        recover_threshold $eco_slvt_target $eco_swap_group
     }
 
     remove_fillers
@@ -38,7 +111,9 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $loads} 
     # No repair_design here: on the routed top it buffered some 5,000 nets
     # over the slices for sharper edges, which no limit asks for, and the
     # router then took over ten minutes to clear the patch
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}[run_hook eco_repair setup]
+    if {"setup" in $repairs} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}[run_hook eco_repair setup]
+    }
     repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair hold]
 
     # Only new and resized cells move in legalization
@@ -46,7 +121,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $loads} 
     foreach inst [[block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-                && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+                && [lindex [dict get $before $name] 0] eq [footprint $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -60,7 +135,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $loads} 
     set touched [dict create]
     foreach inst [[block] getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set now [list [footprint $inst] {*}[$inst getLocation]]
         if {![dict exists $before $name] || [dict get $before $name] ne $now} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
@@ -77,12 +152,13 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $loads} 
         }
     }
     puts "eco: [dict size $touched] nets routed again"
+    run_hook net_layers $hold_nets $hold_layers
 
     global_route -end_incremental
     detailed_route \
         -bottom_routing_layer $route_bottom_layer \
         -top_routing_layer $route_top_layer \
-        -output_drc $build_dir/6_final_drc.rpt \
+        -output_drc $build_dir/${to_stage}_drc.rpt \
         -droute_end_iter $route_end_iterations \
         -verbose 1
     check_antennas
@@ -93,10 +169,10 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $loads} 
 }
 
 # Saved ahead of extraction, which drops the router's patches
-save_stage 6_final def verilog
+save_stage $to_stage def verilog
 
-extract_wires $build_dir/6_final.spef
+extract_wires $build_dir/$to_stage.spef
 lassign [violations] setup hold slews loads
 puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
     $setup $hold $slews $loads]
-report_stage 6_final
+report_stage $to_stage

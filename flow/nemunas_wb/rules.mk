@@ -116,8 +116,10 @@ $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v &: \
 # Clock tree, routing and ECO
 # ----------------------------------------------------------------------------
 # The tree and its repair in func mode, then hold repair in shift and in
-# capture, each in a session of its own with that mode's constraints. The
-# final stage (6_final) is the ECO's routed database.
+# capture, each in a session of its own with that mode's constraints. On
+# the routed database the ECO runs the same way: hold in shift, hold in
+# capture, then setup and hold in func. The final stage (6_final) is the
+# func ECO's routed database.
 
 $(TOP_BUILD)/6_1_cts.key: $(TOP_BUILD)/4_place.key FORCE
 	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/cts.tcl $(TOP_COMMON)
@@ -134,7 +136,13 @@ $(TOP_BUILD)/6_2_groute.key: $(TOP_BUILD)/6_1_capture.key FORCE
 $(TOP_BUILD)/6_3_route.key: $(TOP_BUILD)/6_2_groute.key FORCE
 	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/route.tcl $(TOP_COMMON)
 
-$(TOP_BUILD)/6_final.key: $(TOP_BUILD)/6_3_route.key FORCE
+$(TOP_BUILD)/6_4_shift.key: $(TOP_BUILD)/6_3_route.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/eco.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_5_capture.key: $(TOP_BUILD)/6_4_shift.key FORCE
+	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/eco.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/6_final.key: $(TOP_BUILD)/6_5_capture.key FORCE
 	@scripts/stage_key.sh $@ $< $(TOP_FLOW)/eco.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/6_1_cts.odb $(TOP_BUILD)/6_1_cts.def &: $(TOP_BUILD)/6_1_cts.key $(TOP_BUILD)/4_place.odb
@@ -158,16 +166,33 @@ $(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_2_groute.key $(TOP_BUILD)/6_1_captur
 $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/6_3_route.def &: $(TOP_BUILD)/6_3_route.key $(TOP_BUILD)/6_2_groute.odb
 	$(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/6_3_route.log,$(TOP_THREADS),$(TOP_CPUS))
 
+$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_SDC  := $(TOP_SDC_DIR)/shift.sdc
+$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_FROM := 6_3_route
+$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_TO   := 6_4_shift
+$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_ECO_REPAIRS := hold
+$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef &: $(TOP_BUILD)/6_4_shift.key $(TOP_BUILD)/6_3_route.odb
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_4_shift.log,$(TOP_THREADS),$(TOP_CPUS))
+
+$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_SDC  := $(TOP_SDC_DIR)/capture.sdc
+$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_FROM := 6_4_shift
+$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_TO   := 6_5_capture
+$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_ECO_REPAIRS := hold
+$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef &: $(TOP_BUILD)/6_5_capture.key $(TOP_BUILD)/6_4_shift.odb
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_5_capture.log,$(TOP_THREADS),$(TOP_CPUS))
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_FROM := 6_5_capture
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_TO   := 6_final
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_ECO_REPAIRS := power setup hold
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: \
-  $(TOP_BUILD)/6_final.key $(TOP_BUILD)/6_3_route.odb
+  $(TOP_BUILD)/6_final.key $(TOP_BUILD)/6_5_capture.odb
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_final.log,$(TOP_THREADS),$(TOP_CPUS))
 
 # GDS: the routed DEF merged with the cells' and the slice's layouts. The
-# slice's GDS is the slice's own build, read as it stands and never remade
-# from here.
+# slice's GDS is the slice's own build, which a clean make of the top
+# builds first.
 TOP_SLICE_GDS ?= build/$(TOP_SLICE)/6_final.gds
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def scripts/stream_gds.py
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def scripts/stream_gds.py $(TOP_SLICE_GDS)
 	$(call check_inputs,$(TOP_SLICE_GDS))
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $< --tech $(KIT_LAYOUT) \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEF) $(TOP_SLICE_LEF) \

@@ -106,6 +106,11 @@ set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
 set eco_setup_margin        0
 set eco_hold_margin         0
 
+# SLVT share that the last ECO brings the top's cells down to, swapping this
+# many cells at a time
+set eco_slvt_target         0.28
+set eco_swap_group          1000
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
