@@ -86,6 +86,19 @@ for {set column 0} {$column < $slice_columns} {incr column} {
 # Rows and well taps
 # ----------------------------------------------------------------------------
 
+# Outer rows of the port strips
+# The ports' pins on M3 and M5 reach 0.4 um into the die, so the supply
+# straps stop short of the outermost supply rail, which fed its cells along
+# M1 and M2 alone (14% of drop at a port buffer). The two rows on that rail
+# are taken out.
+set edge_rows [dbu [expr {$strip_empty_rows * $row_height}]]
+foreach row [[block] getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y < $edge_rows || $y >= [dbu $die_height] - $edge_rows} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Row pieces narrower than a tap's reach are dropped, so the channels
 # between slices keep no cells
 tapcell \

@@ -22,6 +22,7 @@ set head_width              30.0
 set east_width              12.0
 set spine_height            76.0
 set strip_height            2.7
+set strip_empty_rows        2
 
 # Slice origins on whole sites and M5 tracks (0.054 and 0.048 um)
 set slice_x_grid            0.432
@@ -55,21 +56,23 @@ set pin_edge_margin         2.0
 
 # M1 and M2 rails follow the rows; M5 straps tie them to M6 straps in the
 # top's own bands. M7 straps cross the slices onto their M6 pins, and an
-# M8 and M9 mesh carries both nets to the bumps.
+# M8 and M9 mesh carries both nets to the bumps. The M6 straps stand clear
+# of the slices' halo at both spine edges; at an offset of 4 um the first
+# VSS strap fell into it. M8 and M9 straps are at their layers' widest.
 set pdn_rail_width          0.018
 set pdn_m5_width            0.12
-set pdn_m5_pitch            10.8
+set pdn_m5_pitch            5.4
 set pdn_m5_offset           2.0
 set pdn_m6_width            0.288
 set pdn_m6_pitch            20.0
-set pdn_m6_offset           4.0
+set pdn_m6_offset           6.0
 set pdn_m7_width            0.544
 set pdn_m7_pitch            10.0
 set pdn_m7_offset           1.0
-set pdn_m8_width            1.6
-set pdn_m8_pitch            25.0
+set pdn_m8_width            2.0
+set pdn_m8_pitch            12.5
 set pdn_m8_offset           3.0
-set pdn_m9_width            1.6
+set pdn_m9_width            2.0
 set pdn_m9_pitch            25.0
 set pdn_m9_offset           3.0
 
