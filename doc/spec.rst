@@ -518,7 +518,9 @@ are on the west edge. Releases, ``hold_alu``, the TAP and ``scan_out`` are on
 the east edge. ALU and bank ports of slices 0 to 3 are on the north edge and
 of slices 4 to 7 on the south edge, each over its slice in lane order. Slices
 route on M1 to M6 and the top on M1 to M7; M8 and M9 carry power only. The
-``hold_alu`` nets are routed on M4 and M6 with strong repeaters.
+``hold_alu`` nets are routed on M4 and M6 with strong repeaters. The two
+outer rows of each port strip hold no cells, because the ports' pins keep the
+supply straps off their rail.
 
 9.2 Slice
 ---------
@@ -542,7 +544,10 @@ Bumps lie in one array at 50 um pitch over the die, VDD and VSS in a
 checkerboard, so each rail's bumps are 70.7 um apart diagonally. Each slice has
 M1 and M2 rails and M5 and M6 straps; its M5 straps cross the macros' M4
 supply pins. The top carries M7 straps onto the slices' M6, and an M8 and M9
-mesh to the bumps. Static IR drop must stay within 3% per rail at 1.25 times
+mesh to the bumps. In the top's own bands, M5 straps every 5.4 um tie the
+rails to M6 straps every 20 um, which stand clear of the slices' halo. The M7
+straps are 0.544 um wide every 10 um, and the M8 and M9 straps 2 um wide, M8
+every 12.5 um and M9 every 25 um, each pitch per net. Static IR drop must stay within 3% per rail at 1.25 times
 the heaviest workload's power, which is 2.4% at that power, shared as 0.6% in
 the slice and 1.8% in the top. Each macro counts as 1.2 mW at 1 GHz, an
 estimate, so the macro power on the die is 86.4 mW (10.8 mW a slice). The
