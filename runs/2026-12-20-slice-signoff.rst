@@ -117,7 +117,26 @@ The figures are those of section 1. The IR check fed each net over its 11
 pin shapes on M6, as a hardened block is fed from the level above; the
 top's own drop comes on top of the 0.41% and is judged at the top.
 
-6 Not checked
+6 Run after the ALU hold budget
+===============================
+
+The slice's ALU inputs now hold against data 30 ps ahead of the mean clock
+(commit ``8a2f984``), so that the top's port strips need no hold cells for
+them. The slice was built again and signed off whole at commit ``ab19d5f``
+(``signoff run signoff/wb_slice.toml --record``, 13 minutes)::
+
+   PASS  slack        72 of 72 items passed, 122 s
+   PASS  electrical   25 of 25 items passed, 108 s
+   PASS  gatesim      22 of 22 items passed, 536 s
+   PASS  ir           2 of 2 items passed, 550 s
+   PASS  drc          3 of 3 items passed, 576 s
+   SIGNOFF PASS wb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup reads +42.6 ps at SS and hold +3.7 ps at FF, the cell area 2,476.6 um2
+(from 2,446.6) and the power 19.48 mW; ``runs/signoff.csv`` holds the
+figures.
+
+7 Not checked
 =============
 
 The decks ran on 36 of the die's 91 windows of 10 um, as sign-off draws

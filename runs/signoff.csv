@@ -1,15 +1,15 @@
 name,figure,value
 wb_slice,bench_cycles,3000
 wb_slice,bench_fragments_per_cycle,2.636
-wb_slice,cell_area_um2,2446.55
+wb_slice,cell_area_um2,2476.6
 wb_slice,core_area_um2,6957.61
 wb_slice,die_area_um2,7344.73
 wb_slice,excepted_endpoints,0
 wb_slice,exceptions,10
-wb_slice,hold_slack_ns,0.004001
+wb_slice,hold_slack_ns,0.003671
 wb_slice,period_ns,1
-wb_slice,power_mw,19.4318
-wb_slice,setup_slack_ns,0.04323
+wb_slice,power_mw,19.4755
+wb_slice,setup_slack_ns,0.042602
 wb_slice,synth_cells,11977
 wb_slice,timed_endpoints,38310
-wb_slice,wire_length_um,110120
+wb_slice,wire_length_um,110611
