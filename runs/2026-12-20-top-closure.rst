@@ -15,7 +15,7 @@ each against a miss of *Run 2026-12-20: top, sign-off*. The figures are
 listed below, in func mode at SS for setup and at SS and FF for hold, as the
 layout tool reads them on its estimates and extractions. The first column is
 the flow of commit ``63bfd59``, rebuilt in this session with the same figures
-as before.
+as before. The routed top is drawn in ``2026-12-20-top-closure.png``.
 
 =============================  ====================  ====================
 Figure                         Before                After

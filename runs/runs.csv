@@ -34,3 +34,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-route,6481fed,top,flat,-351.6,,0.0,,,,,flat timing with the slices' netlists and SPEF; func mbist capture tap miss setup at SS; shift passes
 2026-12-20-top-route,ffebbcd,top,route,-312.9,-141096.5,5.6,,,,,trial; port strips of 4.05 um; -418.1 ps on the global routes after repair
 2026-12-20-top-signoff,c293eda,top,signoff,-333.0,,-69.3,,0,9148.2,81488,fail; unfinished when recorded; slack electrical ir equiv rtl fail; drc lvs power grid placement pass; equiv and rtl pass after the scan hold
+2026-12-20-top-closure,63bfd59,top,final,-349.5,-1877.8,6.2,,0,9148.2,81488,old flow rebuilt this session with the same figures; basis of the closure run
+2026-12-20-top-closure,aff007d,top,place,-10.6,-10.6,14.5,,,,,slice pads its ALU inputs; test_mode and scan_en buffered
+2026-12-20-top-closure,aff007d,top,groute,-104.4,-5573.6,0.6,391,,,,hold repaired only where it misses: 17 hold buffers; 390 edges over the adjusted capacity with free tracks
+2026-12-20-top-closure,aff007d,top,route,-0.0,0.0,0.6,,0,,,extracted; shift hold -43.6 ps before its ECO
+2026-12-20-top-closure,aff007d,top,final,-0.0,0.0,0.6,,0,8864.5,72852,ECO in shift capture and func; 6000 cells SLVT to LVT (27.1%); 8670 hold buffers 19 in the strips
+2026-12-20-top-closure,working copy,top,signoff,63.2,,1.8,,,,,--only slack electrical before the threshold swaps: every timing item passes; 3 slew pins and tms port buffer fail
+2026-12-20-top-closure,working copy,top,ir,,,,,,,,--only ir before the threshold swaps: VDD 3.51% VSS 4.04% (limit 1.8%)
+2026-12-20-top-closure,working copy,top,trial,-300.0,-73210.9,,,322556,,,spine nets over 80 um kept to M4-M7; detailed route stopped at its first iteration's violations
