@@ -133,6 +133,18 @@ cap. Buffering ``test_mode`` alone, on the old strip contents, overflowed the
 global route over slice 3's north strip (152%, 84 edges short of tracks); it
 routed once the strips lost their hold cells.
 
+Three fixes of the misses in section 3 and 4 were tried after the run, each
+on the same scripts, and none landed. Keeping every port net as it stood
+(dont_touch), so that ``tms`` kept its buffer, made the repair on the global
+routes take back its whole work, as one that ended worse than it began
+(-460.2 ps after it). Leaving buffer removal out of the test modes' setup
+repair kept the buffer on ``tms``, but the same repair was taken back again
+(-335.0 ps) and the detailed route read -171.6 ps. M6 straps every 10 um of
+each net, with slew and load margins of 10% in the tree's repair, read
+-337.6 ps on the global routes and -211.3 ps after detailed routing. The
+repair on the global routes thus depends on small changes upstream, which is
+a weakness of the flow as it stands.
+
 6 Not checked
 =============
 
