@@ -88,10 +88,28 @@ proc recover_threshold {target group} {
     puts [format "eco: %d cells back to LVT, SLVT now %.1f%%" $swapped [expr {100 * $share}]]
 }
 
+# Input ports whose net reaches logic with no buffer between; a setup
+# repair of a test mode can take a port buffer away
+proc bare_inputs {} {
+    set bare {}
+    foreach port [all_inputs -no_clocks] {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+        if {[llength $loads] == 1} {
+            set cell [get_property [get_cells -of_objects $loads] ref_name]
+            if {[regexp {^(BUF|HB)} $cell]} {
+                continue
+            }
+        }
+        lappend bare [get_full_name $port]
+    }
+    return $bare
+}
+
 set wants_setup [expr {"setup" in $repairs && $setup < $eco_setup_margin}]
 set wants_hold  [expr {"hold" in $repairs && $hold < $eco_hold_margin}]
 set wants_power [expr {"power" in $repairs}]
-if {$wants_setup || $wants_hold || $wants_power} {
+set wants_edits [expr {"edits" in $repairs}]
+if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
     # Cells and places before the edits
     set before [dict create]
     foreach inst [[block] getInsts] {
@@ -103,6 +121,19 @@ if {$wants_setup || $wants_hold || $wants_power} {
     # back to LVT in place: the two share each outline, so no wire moves.
     if {$wants_power} {
         recover_threshold $eco_slvt_target $eco_swap_group
+    }
+
+    # Edits from the sign-off report of the routed top: drivers that sign-off
+    # finds over the slew limit, where this session's extraction sees none,
+    # and a buffer on every input port that lost its own
+    if {$wants_edits} {
+        foreach {name cell} $eco_resize {
+            replace_cell $name $cell
+        }
+        foreach port [bare_inputs] {
+            insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name eco_port
+            puts "eco: buffer on port $port"
+        }
     }
 
     remove_fillers

@@ -182,7 +182,7 @@ $(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef &: $(TOP_BUILD)/6_5_c
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_FROM := 6_5_capture
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_TO   := 6_final
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_ECO_REPAIRS := power setup hold
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_ECO_REPAIRS := power edits setup hold
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: \
   $(TOP_BUILD)/6_final.key $(TOP_BUILD)/6_5_capture.odb
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_final.log,$(TOP_THREADS),$(TOP_CPUS))

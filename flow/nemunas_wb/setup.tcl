@@ -109,6 +109,11 @@ set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
 set eco_setup_margin        0
 set eco_hold_margin         0
 
+# Cells that the last ECO gives a stronger drive, named by sign-off's slew
+# report of the routed top: an INVxp33 drove 62 um from the north-east
+# corner to the east column at 0.3246 ns against 0.32 ns
+set eco_resize              {_14325_ INVx2_ASAP7_75t_L}
+
 # SLVT share that the last ECO brings the top's cells down to, swapping this
 # many cells at a time
 set eco_slvt_target         0.28
