@@ -13,7 +13,13 @@ The top of *Run 2026-12-20: top, closure* was signed off whole at commit
 ``ab19d5f`` (``signoff run signoff/nemunas_wb.toml --record -j 8``), after
 the slice's own whole run at the same commit had given SIGNOFF PASS. The
 layout is ``build/nemunas_wb/6_final.def`` with its GDS merged with the
-slice's, and the slices are timed by the views of the routed slice. VERDICT
+slice's, and the slices are timed by the views of the routed slice. The run
+was stopped after two hours with no verdict. 19 checks had passed, among
+them slack in every mode at SS and FF, and its timing audits (clocks, sdc,
+constrained, exceptions) were at 533 of the top's 10,703 ports in func and
+mbist at SS, about 4.5 s a port, which is some 13 hours a mode. The drop,
+routing and electrical checks waited behind them. Electrical and the drop
+were run alone (section 2), and routing was not run.
 
 The checks that had reported are listed below::
 
