@@ -2,9 +2,9 @@
 .. 2026-12-20-top-closure.rst    closing the top's timing, slew, drop and Vt mix
 .. ---------------------------------------------------------------------------
 
-==================================
+============================
 Run 2026-12-20: top, closure
-==================================
+============================
 
 1 Result
 ========

@@ -2,9 +2,9 @@
 .. 2026-12-20-top-signoff-closed.rst    whole sign-off of the closed top
 .. ---------------------------------------------------------------------------
 
-============================================
+==================================================
 Run 2026-12-20: top, sign-off of the closed layout
-============================================
+==================================================
 
 1 Verdict
 =========
