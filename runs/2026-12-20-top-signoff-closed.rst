@@ -90,8 +90,7 @@ gone.
 The drop of the layout before the threshold swaps read 3.51% on VDD and
 4.04% on VSS (*Run 2026-12-20: top, closure*, section 4), against 1.8%. On
 the layout of commit ``5a8688d``, run alone in the same working copy
-(``--only ir``), VDD read 3.50%; its VSS result had not come when this
-record was written.
+(``--only ir``), VDD read 3.50% and VSS 4.01%.
 
 3 Own checks on the routed netlists
 ===================================

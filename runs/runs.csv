@@ -44,4 +44,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-closure,working copy,top,trial,-300.0,-73210.9,,,322556,,,spine nets over 80 um kept to M4-M7; detailed route stopped at its first iteration's violations
 2026-12-20-top-signoff-closed,ab19d5f,top,signoff,34.5,,1.8,,0,,72852,stopped after two hours; 19 checks pass including slack drc lvs; clocks sdc constrained exceptions audits at 4.5 s a port
 2026-12-20-top-signoff-closed,5a8688d,top,electrical,,,,,,,72853,--only electrical in a working copy with the same files: tms buffered; 2 pins over the slew limit at 0.3227 ns
-2026-12-20-top-signoff-closed,5a8688d,top,ir,,,,,,,72853,--only ir in a working copy with the same files: VDD 3.50%
+2026-12-20-top-signoff-closed,5a8688d,top,ir,,,,,,,72853,--only ir in a working copy with the same files: VDD 3.50% VSS 4.01%

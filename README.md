@@ -43,7 +43,7 @@ commits up to `5a8688d`, as each run record states.
 | Channels between slices | at most 10 um | 4.05 um | `runs/2026-12-20-top-floorplan.rst` |
 | Routing layers | slice to M6, top to M7, M8 and M9 power | slice as required; top signals on M2 to M7 by its router, with 0 violations there; sign-off's routing check of the top not run | `runs/2026-12-20-slice-signoff.rst`, `runs/2026-12-20-top-signoff-closed.rst` |
 | SLVT share | at most 32% of cells | whole die 11.1%; slice 0.3%; the top's own cells 27.1% | `make vt-top CHECK_TOP_STAGE=6_final` |
-| Static IR drop (estimate) | 0.6% slice, 1.8% top | slice 0.41%; top VDD 3.50% on the final layout; VSS 4.04% on the layout before the threshold swaps | `runs/2026-12-20-slice-signoff.rst`, `runs/2026-12-20-top-signoff-closed.rst` |
+| Static IR drop (estimate) | 0.6% slice, 1.8% top | slice 0.41%; top VDD 3.50%, VSS 4.01% | `runs/2026-12-20-slice-signoff.rst`, `runs/2026-12-20-top-signoff-closed.rst` |
 | Scan | 136 chains within 2%, lockup latches | 136 chains of 283 to 291 (1.4%), 128 lockup latches, shift passes on the routed netlists | `make scan-top CHECK_TOP_STAGE=6_final` |
 | MBIST | March C- on all 72 macros from the TAP | every macro passes on the routed netlists; planted faults fail their bits | `make mbist-top CHECK_TOP_STAGE=6_final` |
 | Sign-off | SIGNOFF PASS at both levels | slice PASS; top not signed off: 19 checks pass, 4 do not finish (tool), drop and slew fail | `runs/2026-12-20-slice-signoff.rst`, `runs/2026-12-20-top-signoff-closed.rst` |
@@ -64,7 +64,7 @@ setup and hold met in every mode; the project's own scan, MBIST, reset and
 threshold checks on the routed netlists.
 
 Open, each in `signoff/pending` with its figure: the top's static drop
-(VDD 3.50% and VSS 4.04% against 1.8%, worst along the spine's south edge and
+(VDD 3.50% and VSS 4.01% against 1.8%, worst along the spine's south edge and
 in the west head, where the nearest M6 strap of a net lies up to 11 um away);
 two pins 2.7 ps over the slew limit, on drivers that the threshold swaps
 made slower and that the flow's own extraction does not see; and flat
