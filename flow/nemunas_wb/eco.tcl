@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 # Run once a mode, with FLOW_SDC naming the mode's constraints, from the
 # stage FLOW_FROM to the stage FLOW_TO: the test modes first, for hold
-# alone (FLOW_ECO_REPAIRS = hold), and func last, for setup, hold and the
-# SLVT share. Hold in shift and capture moved by up to 70 ps between the
-# tree's repair and the routed database, and an ECO that timed func alone
-# left it missed.
+# alone (FLOW_ECO_REPAIRS = hold), and func last, for setup, hold, the
+# SLVT share and the edits that sign-off's reports name. Hold in shift and
+# capture moved by up to 70 ps between the tree's repair and the routed
+# database, and an ECO that timed func alone left it missed.
 
 source flow/nemunas_wb/load.tcl
 
@@ -183,7 +183,6 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
         }
     }
     puts "eco: [dict size $touched] nets routed again"
-    run_hook net_layers $hold_nets $hold_layers
 
     global_route -end_incremental
     detailed_route \

@@ -166,19 +166,19 @@ $(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_2_groute.key $(TOP_BUILD)/6_1_captur
 $(TOP_BUILD)/6_3_route.odb $(TOP_BUILD)/6_3_route.def &: $(TOP_BUILD)/6_3_route.key $(TOP_BUILD)/6_2_groute.odb
 	$(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/6_3_route.log,$(TOP_THREADS),$(TOP_CPUS))
 
-$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_SDC  := $(TOP_SDC_DIR)/shift.sdc
-$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_FROM := 6_3_route
-$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_TO   := 6_4_shift
-$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef: export FLOW_ECO_REPAIRS := hold
-$(TOP_BUILD)/6_4_shift.odb $(TOP_BUILD)/6_4_shift.spef &: $(TOP_BUILD)/6_4_shift.key $(TOP_BUILD)/6_3_route.odb
-	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_4_shift.log,$(TOP_THREADS),$(TOP_CPUS))
+# $(call top_eco_mode,STAGE,MODE,FROM) repairs hold in MODE on the routed
+# database of stage FROM
+define top_eco_mode
+$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef: export FLOW_SDC  := $(TOP_SDC_DIR)/$(2).sdc
+$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef: export FLOW_FROM := $(3)
+$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef: export FLOW_TO   := $(1)
+$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef: export FLOW_ECO_REPAIRS := hold
+$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef &: $(TOP_BUILD)/$(1).key $(TOP_BUILD)/$(3).odb
+	$$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/$(1).log,$(TOP_THREADS),$(TOP_CPUS))
+endef
 
-$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_SDC  := $(TOP_SDC_DIR)/capture.sdc
-$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_FROM := 6_4_shift
-$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_TO   := 6_5_capture
-$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef: export FLOW_ECO_REPAIRS := hold
-$(TOP_BUILD)/6_5_capture.odb $(TOP_BUILD)/6_5_capture.spef &: $(TOP_BUILD)/6_5_capture.key $(TOP_BUILD)/6_4_shift.odb
-	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/6_5_capture.log,$(TOP_THREADS),$(TOP_CPUS))
+$(eval $(call top_eco_mode,6_4_shift,shift,6_3_route))
+$(eval $(call top_eco_mode,6_5_capture,capture,6_4_shift))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_FROM := 6_5_capture
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: export FLOW_TO   := 6_final
