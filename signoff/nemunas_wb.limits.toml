@@ -93,3 +93,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_fragments_per_cycle"
 min = 2.4
+
+# Outline at RTL freeze: eight slices, spine, head, east column and strips
+[[goal]]
+figure = "die_area_um2"
+max = 109010.0

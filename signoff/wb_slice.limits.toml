@@ -34,3 +34,8 @@ period_ns = 1.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 2:1 at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7345.0
