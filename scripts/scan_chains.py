@@ -223,8 +223,8 @@ class Tracer:
                 follow = update.follows(values, alias)
                 if follow is None:
                     raise Broken("%s does not take a single scan input in shift" % name)
-                elements.append((name, instance.master, edge))
                 inverted ^= (low == 1) ^ follow[1]
+                elements.append((name, instance.master, edge, inverted, frames, instance))
                 net = self.pin_net(instance, follow[0])
             else:
                 values, alias = self.inputs(frames, instance, function)
@@ -338,15 +338,28 @@ def prepare(args):
 # Judging the simulation
 # ============================================================================
 
+COMPLEMENT = str.maketrans("01", "10")
+
+
+def follows(bits_in, bits_out):
+    """Shift and inversion at which the output follows the input, or None."""
+    cycles = len(bits_in)
+    flipped = bits_in.translate(COMPLEMENT)
+    for shift in range(0, cycles - MATCH_BITS + 1):
+        tail = bits_out[shift:]
+        if tail == bits_in[:cycles - shift]:
+            return shift, False
+        if tail == flipped[:cycles - shift]:
+            return shift, True
+    return None
+
+
 def measure(bits_in, bits_out):
     """Shift and inversion at which the output follows the input, or the
     reason why it never does."""
-    cycles = len(bits_in)
-    for shift in range(0, cycles - MATCH_BITS + 1):
-        for inverted in (False, True):
-            if all(bits_out[t] in "01" and (bits_out[t] != bits_in[t - shift]) == inverted
-                   for t in range(shift, cycles)):
-                return shift, inverted, None
+    found = follows(bits_in, bits_out)
+    if found:
+        return found[0], found[1], None
     tail = bits_out[-MATCH_BITS:]
     if "x" in tail or "z" in tail:
         return None, None, "output unknown (%d of the last %d cycles)" % (
@@ -354,6 +367,17 @@ def measure(bits_in, bits_out):
     if len(set(tail)) == 1:
         return None, None, "output stuck at %s" % tail[0]
     return None, None, "output does not follow the input"
+
+
+def follows_other(chain, streams):
+    """Another chain whose input this chain's output follows."""
+    bits_out = streams[chain][1]
+    for other, (bits_in, _) in sorted(streams.items()):
+        if other != chain:
+            found = follows(bits_in, bits_out)
+            if found:
+                return "output follows chain %d's input after %d cycles" % (other, found[0])
+    return None
 
 
 def judge(args):
@@ -368,11 +392,12 @@ def judge(args):
         elif line.strip() == "SCAN SHIFT DONE":
             finished = True
 
-    failures = 0
+    failed = {}
     print("%-6s %8s %8s %9s %9s  %-6s %s" % ("chain", "netlist", "stitch", "measured", "inverted", "result", "note"))
     for entry in summary["chains"]:
         chain = entry["chain"]
         notes = []
+        simulated = False
         measured = inverted = None
         if "broken" in entry:
             notes.append("trace: " + entry["broken"])
@@ -387,16 +412,22 @@ def judge(args):
             else:
                 measured, inverted, reason = measure(bits_in, bits_out)
                 if reason:
-                    notes.append("simulation: " + reason)
-                elif "length" in entry and (measured, inverted) != (entry["length"], entry["inverted"]):
-                    notes.append("simulation differs from the netlist")
-        result = "FAIL" if notes else "PASS"
-        failures += bool(notes)
+                    notes.append("simulation: " + (follows_other(chain, streams) or reason))
+                    simulated = True
+                else:
+                    if entry["stitched"] is not None and measured != entry["stitched"]:
+                        notes.append("simulation: %d cycles, stitched %d" % (measured, entry["stitched"]))
+                        simulated = True
+                    if "length" in entry and (measured, inverted) != (entry["length"], entry["inverted"]):
+                        notes.append("simulation differs from the netlist")
+                        simulated = True
+        if notes:
+            failed[chain] = simulated
         print("%-6d %8s %8s %9s %9s  %-6s %s" % (
             chain, entry.get("length", "-"), entry["stitched"] if entry["stitched"] is not None else "-",
             measured if measured is not None else "-",
             {True: "yes", False: "no", None: "-"}[inverted if measured is not None else entry.get("inverted")],
-            result, "; ".join(notes)))
+            "FAIL" if notes else "PASS", "; ".join(notes)))
 
     problems = []
     if summary["stitch_problem"]:
@@ -421,11 +452,34 @@ def judge(args):
             problems.append("chains differ by more than %.0f%% from one length" % (100 * summary["balance"]))
     for problem in problems:
         print("scan: " + problem)
-    if failures or problems:
-        print("SCAN FAIL: %d of %d chains failed" % (failures, len(summary["chains"])))
+
+    if args.expect_fail is not None:
+        return judge_fault(open(args.expect_fail).read(), failed, finished, len(summary["chains"]))
+    if failed or problems:
+        print("SCAN FAIL: %d of %d chains failed" % (len(failed), len(summary["chains"])))
         return 1
     print("SCAN PASS: %d chains" % len(summary["chains"]))
     return 0
+
+
+def judge_fault(expected, failed, finished, chains):
+    """A run on a netlist with a planted fault passes if exactly the planted
+    chains fail, each of them in simulation."""
+    expected = {int(chain) for chain in expected.strip().split(",")}
+    print("SCAN FAIL: %d of %d chains failed" % (len(failed), chains))
+    unseen = sorted(chain for chain in expected if not failed.get(chain))
+    others = sorted(set(failed) - expected)
+    if finished and not unseen and not others:
+        print("SCAN FAULT FOUND: chains %s fail in simulation as planted" % ", ".join(map(str, sorted(expected))))
+        return 0
+    if not finished:
+        print("scan: the simulation did not finish its shift")
+    if unseen:
+        print("scan: planted chains that pass in simulation: %s" % ", ".join(map(str, unseen)))
+    if others:
+        print("scan: chains that fail without a planted fault: %s" % ", ".join(map(str, others)))
+    print("SCAN FAULT MISSED")
+    return 1
 
 
 def main():
@@ -448,6 +502,8 @@ def main():
     check = commands.add_parser("judge")
     check.add_argument("--out", required=True)
     check.add_argument("--log", required=True)
+    check.add_argument("--expect-fail", metavar="FILE",
+                       help="file with the chains of a planted fault, which must fail in simulation")
 
     args = parser.parse_args()
     try:
@@ -457,7 +513,7 @@ def main():
                     sys.exit("scan: no file %s" % path)
             prepare(args)
             return 0
-        for path in (os.path.join(args.out, "chains.json"), args.log):
+        for path in [os.path.join(args.out, "chains.json"), args.log] + ([args.expect_fail] if args.expect_fail else []):
             if not os.path.exists(path):
                 sys.exit("scan: no file %s" % path)
         return judge(args)

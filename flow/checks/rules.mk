@@ -49,7 +49,7 @@ check_inputs = @for file in $(1); do [ -f $$file ] || { echo "check: no $$file; 
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
-# $(call scan_check,NAME,TOP,NETLISTS,STITCH_LOG,OPTIONS)
+# $(call scan_check,NAME,TOP,NETLISTS,STITCH_LOG,OPTIONS[,JUDGE_OPTIONS])
 # Every chain must be within 2% of one length (specification, section 12).
 
 CHECK_SCAN_BALANCE := 0.02
@@ -61,7 +61,7 @@ python3 scripts/scan_chains.py trace --netlist $(3) --top $(2) --lib $(CHECK_LIB
   --stitch-log $(4) --balance $(CHECK_SCAN_BALANCE) $(5) --out $(CHECKS_BUILD)/$(1)
 $(call simulate_netlist,scan_shift_tb,$(CHECK_SIM_MODELS) $(3) tests/scan/scan_shift_tb.sv,$(CHECKS_BUILD)/$(1)/shift.log,$(CHECK_INCLUDES) +incdir+$(CHECKS_BUILD)/$(1) $(CHECK_SIM_ARGS))
 set -o pipefail; python3 scripts/scan_chains.py judge --out $(CHECKS_BUILD)/$(1) \
-  --log $(CHECKS_BUILD)/$(1)/shift.log | tee $(CHECKS_BUILD)/$(1)/report.txt
+  --log $(CHECKS_BUILD)/$(1)/shift.log $(6) | tee $(CHECKS_BUILD)/$(1)/report.txt
 endef
 
 scan-slice: $(CHECK_CELLS)
@@ -70,6 +70,40 @@ scan-slice: $(CHECK_CELLS)
 scan-top: $(CHECK_CELLS)
 	$(call scan_check,scan-top/$(CHECK_TOP_STAGE),nemunas_wb,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST),\
 	  $(CHECK_TOP_STITCH_LOG),--top-level)
+
+# ----------------------------------------------------------------------------
+# Planted scan faults
+# ----------------------------------------------------------------------------
+# Each case of the table plants one fault in a copy of the netlist, and the
+# shift run on that copy must fail in exactly the chains that it breaks.
+
+SCAN_FAULT_CASES := tests/cases/scan_faults.csv
+SCAN_FAULT_DIR   := scan-fault
+scan_fault_names  = $(shell awk -F, '$$2 == "$(1)" {print $$1}' $(SCAN_FAULT_CASES))
+
+.PHONY: scan-faults scan-faults-slice scan-faults-top
+
+scan-faults: scan-faults-slice scan-faults-top
+scan-faults-slice: $(addprefix scan-fault-slice-,$(call scan_fault_names,slice))
+scan-faults-top: $(addprefix scan-fault-top-,$(call scan_fault_names,top))
+
+scan-fault-slice-%: $(CHECK_CELLS) FORCE
+	$(call check_inputs,$(CHECK_SLICE_NETLIST) $(CHECK_SLICE_STITCH_LOG))
+	python3 scripts/scan_fault.py --cases $(SCAN_FAULT_CASES) --name $* --level slice \
+	  --netlist $(CHECK_SLICE_NETLIST) --top wb_slice --lib $(CHECK_LIBS) \
+	  --out $(CHECKS_BUILD)/$(SCAN_FAULT_DIR)/slice-$*/$(CHECK_SLICE_STAGE)
+	$(call scan_check,$(SCAN_FAULT_DIR)/slice-$*/$(CHECK_SLICE_STAGE),wb_slice,\
+	  $(CHECKS_BUILD)/$(SCAN_FAULT_DIR)/slice-$*/$(CHECK_SLICE_STAGE)/netlist.v,$(CHECK_SLICE_STITCH_LOG),,\
+	  --expect-fail $(CHECKS_BUILD)/$(SCAN_FAULT_DIR)/slice-$*/$(CHECK_SLICE_STAGE)/expected)
+
+scan-fault-top-%: $(CHECK_CELLS) FORCE
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_STITCH_LOG))
+	python3 scripts/scan_fault.py --cases $(SCAN_FAULT_CASES) --name $* --level top \
+	  --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) --top nemunas_wb --lib $(CHECK_LIBS) \
+	  --out $(CHECKS_BUILD)/$(SCAN_FAULT_DIR)/top-$*/$(CHECK_TOP_STAGE)
+	$(call scan_check,$(SCAN_FAULT_DIR)/top-$*/$(CHECK_TOP_STAGE),nemunas_wb,\
+	  $(CHECKS_BUILD)/$(SCAN_FAULT_DIR)/top-$*/$(CHECK_TOP_STAGE)/netlist.v $(CHECK_SLICE_NETLIST),\
+	  $(CHECK_TOP_STITCH_LOG),--top-level,--expect-fail $(CHECKS_BUILD)/$(SCAN_FAULT_DIR)/top-$*/$(CHECK_TOP_STAGE)/expected)
 
 # ----------------------------------------------------------------------------
 # MBIST
