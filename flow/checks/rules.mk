@@ -106,6 +106,24 @@ scan-fault-top-%: $(CHECK_CELLS) FORCE
 	  $(CHECK_TOP_STITCH_LOG),--top-level,--expect-fail $(CHECKS_BUILD)/$(SCAN_FAULT_DIR)/top-$*/$(CHECK_TOP_STAGE)/expected)
 
 # ----------------------------------------------------------------------------
+# Scan description
+# ----------------------------------------------------------------------------
+# The chain description for pattern generation is generated from the final
+# netlists, unless stages are given, and committed under doc/.
+
+SCAN_DESCRIPTION_CELLS   := doc/scan_chains.csv
+SCAN_DESCRIPTION_SUMMARY := doc/scan_chains.txt
+
+.PHONY: scan-description
+
+scan-description: CHECK_TOP_STAGE = 6_final
+scan-description: CHECK_SLICE_STAGE = 6_final
+scan-description:
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_DEF))
+	python3 scripts/scan_description.py --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) --top nemunas_wb \
+	  --lib $(CHECK_LIBS) --def $(CHECK_TOP_DEF) --cells $(SCAN_DESCRIPTION_CELLS) --summary $(SCAN_DESCRIPTION_SUMMARY)
+
+# ----------------------------------------------------------------------------
 # MBIST
 # ----------------------------------------------------------------------------
 # One clean run and one run a planted fault. A run's name gives the fault
