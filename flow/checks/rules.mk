@@ -127,11 +127,18 @@ scan-description:
 # MBIST
 # ----------------------------------------------------------------------------
 # One clean run and one run a planted fault. A run's name gives the fault
-# that it plants and expects, with dots where the plusarg has commas.
+# that it plants and expects, with dots where the plusarg has commas, and a
+# top run may name a reset case ahead of it (core_run-u_slice_1.u_sram_d1).
+# The top's faults take every slice and eight macro positions, and its reset
+# cases hit each domain during a run and after it.
 
 CHECK_MACROS      := $(foreach index,0 1 2 3 4 5 6 7,u_sram_d$(index)) u_sram_tag
 MBIST_SLICE_RUNS  := clean $(CHECK_MACROS)
-MBIST_TOP_RUNS    := clean u_slice_3.u_sram_d5 u_slice_6.u_sram_tag
+MBIST_TOP_FAULTS  := u_slice_0.u_sram_d0 u_slice_1.u_sram_d7 u_slice_2.u_sram_d2 u_slice_3.u_sram_d5 \
+                     u_slice_4.u_sram_d4 u_slice_5.u_sram_d3 u_slice_6.u_sram_tag u_slice_7.u_sram_d6
+MBIST_TOP_RESETS  := core_run-u_slice_1.u_sram_d1 core_between-u_slice_4.u_sram_tag \
+                     core_after-u_slice_7.u_sram_d1 tap_run-u_slice_2.u_sram_d4 tap_after-u_slice_5.u_sram_d0
+MBIST_TOP_RUNS    := clean $(MBIST_TOP_FAULTS) $(MBIST_TOP_RESETS)
 MBIST_SLICE_DIR   := $(CHECKS_BUILD)/mbist-slice/$(CHECK_SLICE_STAGE)
 MBIST_TOP_DIR     := $(CHECKS_BUILD)/mbist-top/$(CHECK_TOP_STAGE)
 MBIST_SLICE_LOGS  := $(foreach run,$(MBIST_SLICE_RUNS),$(MBIST_SLICE_DIR)/$(run).log)
@@ -140,7 +147,10 @@ MBIST_TOP_LOGS    := $(foreach run,$(MBIST_TOP_RUNS),$(MBIST_TOP_DIR)/$(run).log
 MBIST_SLICE_FILES  = $(CHECK_SIM_MODELS) $(CHECK_SLICE_NETLIST) tests/mbist/mbist_slice_tb.sv
 MBIST_TOP_FILES    = $(CHECK_SIM_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) tests/mbist/mbist_top_tb.sv
 
-mbist_fault = $(if $(filter clean,$(1)),,+mbist_fault=$(subst .,$(comma),$(1)))
+mbist_case  = $(if $(findstring -,$(1)),+mbist_reset=$(firstword $(subst -, ,$(1))))
+mbist_macro = $(lastword $(subst -, ,$(1)))
+mbist_fault = $(if $(filter clean,$(call mbist_macro,$(1))),,+mbist_fault=$(subst .,$(comma),$(call mbist_macro,$(1)))) \
+  $(call mbist_case,$(1))
 
 mbist-slice: $(MBIST_SLICE_LOGS)
 	set -o pipefail; python3 scripts/mbist_check.py --level slice $^ | tee $(MBIST_SLICE_DIR)/report.txt
