@@ -124,6 +124,24 @@ scan-description:
 	  --lib $(CHECK_LIBS) --def $(CHECK_TOP_DEF) --cells $(SCAN_DESCRIPTION_CELLS) --summary $(SCAN_DESCRIPTION_SUMMARY)
 
 # ----------------------------------------------------------------------------
+# MBIST status bits
+# ----------------------------------------------------------------------------
+# The table from status bit to macro, traced in the final netlists unless
+# stages are given, and committed under doc/. It fails where the netlists
+# disagree with the bits that the MBIST check expects.
+
+MBIST_DESCRIPTION := doc/mbist_bits.csv
+
+.PHONY: mbist-description
+
+mbist-description: CHECK_TOP_STAGE = 6_final
+mbist-description: CHECK_SLICE_STAGE = 6_final
+mbist-description:
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST))
+	python3 scripts/mbist_bits.py --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) --lib $(CHECK_LIBS) \
+	  --out $(MBIST_DESCRIPTION)
+
+# ----------------------------------------------------------------------------
 # MBIST
 # ----------------------------------------------------------------------------
 # One clean run and one run a planted fault. A run's name gives the fault
