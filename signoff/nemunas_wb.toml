@@ -55,57 +55,101 @@ lib = { slow = "$slice_views/wb_slice_ss.lib", typical = "$slice_views/wb_slice_
 # ----------------------------------------------------------------------------
 
 # Bumps in one 50 um array over the die, VDD and VSS in a checkerboard,
-# 11 columns from x = 21.75 um and 4 rows from y = 26.79 um. Each bump
-# centre lies midway between a VDD and a VSS strap on M9, 6.25 um from
-# each, so that its 16 um pad covers a strap of its own net; the feed
-# points are three on that strap under the pad, 6 um apart.
+# 11 columns from x = 21.75 um and 4 rows from y = 26.79 um. A net's M9
+# straps stand 25/3 um apart, so each 16 um pad covers two straps of its
+# own net; the feed points are three on each of them under the pad, 6 um
+# apart.
 [power]
 sources.VDD = [
     ["M9", 15.500, 20.79], ["M9", 15.500, 26.79], ["M9", 15.500, 32.79],
+    ["M9", 23.833, 20.79], ["M9", 23.833, 26.79], ["M9", 23.833, 32.79],
     ["M9", 115.500, 20.79], ["M9", 115.500, 26.79], ["M9", 115.500, 32.79],
+    ["M9", 123.833, 20.79], ["M9", 123.833, 26.79], ["M9", 123.833, 32.79],
     ["M9", 215.500, 20.79], ["M9", 215.500, 26.79], ["M9", 215.500, 32.79],
+    ["M9", 223.833, 20.79], ["M9", 223.833, 26.79], ["M9", 223.833, 32.79],
     ["M9", 315.500, 20.79], ["M9", 315.500, 26.79], ["M9", 315.500, 32.79],
+    ["M9", 323.833, 20.79], ["M9", 323.833, 26.79], ["M9", 323.833, 32.79],
     ["M9", 415.500, 20.79], ["M9", 415.500, 26.79], ["M9", 415.500, 32.79],
+    ["M9", 423.833, 20.79], ["M9", 423.833, 26.79], ["M9", 423.833, 32.79],
     ["M9", 515.500, 20.79], ["M9", 515.500, 26.79], ["M9", 515.500, 32.79],
+    ["M9", 523.833, 20.79], ["M9", 523.833, 26.79], ["M9", 523.833, 32.79],
     ["M9", 65.500, 70.79], ["M9", 65.500, 76.79], ["M9", 65.500, 82.79],
+    ["M9", 73.833, 70.79], ["M9", 73.833, 76.79], ["M9", 73.833, 82.79],
     ["M9", 165.500, 70.79], ["M9", 165.500, 76.79], ["M9", 165.500, 82.79],
+    ["M9", 173.833, 70.79], ["M9", 173.833, 76.79], ["M9", 173.833, 82.79],
     ["M9", 265.500, 70.79], ["M9", 265.500, 76.79], ["M9", 265.500, 82.79],
+    ["M9", 273.833, 70.79], ["M9", 273.833, 76.79], ["M9", 273.833, 82.79],
     ["M9", 365.500, 70.79], ["M9", 365.500, 76.79], ["M9", 365.500, 82.79],
+    ["M9", 373.833, 70.79], ["M9", 373.833, 76.79], ["M9", 373.833, 82.79],
     ["M9", 465.500, 70.79], ["M9", 465.500, 76.79], ["M9", 465.500, 82.79],
+    ["M9", 473.833, 70.79], ["M9", 473.833, 76.79], ["M9", 473.833, 82.79],
     ["M9", 15.500, 120.79], ["M9", 15.500, 126.79], ["M9", 15.500, 132.79],
+    ["M9", 23.833, 120.79], ["M9", 23.833, 126.79], ["M9", 23.833, 132.79],
     ["M9", 115.500, 120.79], ["M9", 115.500, 126.79], ["M9", 115.500, 132.79],
+    ["M9", 123.833, 120.79], ["M9", 123.833, 126.79], ["M9", 123.833, 132.79],
     ["M9", 215.500, 120.79], ["M9", 215.500, 126.79], ["M9", 215.500, 132.79],
+    ["M9", 223.833, 120.79], ["M9", 223.833, 126.79], ["M9", 223.833, 132.79],
     ["M9", 315.500, 120.79], ["M9", 315.500, 126.79], ["M9", 315.500, 132.79],
+    ["M9", 323.833, 120.79], ["M9", 323.833, 126.79], ["M9", 323.833, 132.79],
     ["M9", 415.500, 120.79], ["M9", 415.500, 126.79], ["M9", 415.500, 132.79],
+    ["M9", 423.833, 120.79], ["M9", 423.833, 126.79], ["M9", 423.833, 132.79],
     ["M9", 515.500, 120.79], ["M9", 515.500, 126.79], ["M9", 515.500, 132.79],
+    ["M9", 523.833, 120.79], ["M9", 523.833, 126.79], ["M9", 523.833, 132.79],
     ["M9", 65.500, 170.79], ["M9", 65.500, 176.79], ["M9", 65.500, 182.79],
+    ["M9", 73.833, 170.79], ["M9", 73.833, 176.79], ["M9", 73.833, 182.79],
     ["M9", 165.500, 170.79], ["M9", 165.500, 176.79], ["M9", 165.500, 182.79],
+    ["M9", 173.833, 170.79], ["M9", 173.833, 176.79], ["M9", 173.833, 182.79],
     ["M9", 265.500, 170.79], ["M9", 265.500, 176.79], ["M9", 265.500, 182.79],
+    ["M9", 273.833, 170.79], ["M9", 273.833, 176.79], ["M9", 273.833, 182.79],
     ["M9", 365.500, 170.79], ["M9", 365.500, 176.79], ["M9", 365.500, 182.79],
+    ["M9", 373.833, 170.79], ["M9", 373.833, 176.79], ["M9", 373.833, 182.79],
     ["M9", 465.500, 170.79], ["M9", 465.500, 176.79], ["M9", 465.500, 182.79],
+    ["M9", 473.833, 170.79], ["M9", 473.833, 176.79], ["M9", 473.833, 182.79],
 ]
 sources.VSS = [
+    ["M9", 69.667, 20.79], ["M9", 69.667, 26.79], ["M9", 69.667, 32.79],
     ["M9", 78.000, 20.79], ["M9", 78.000, 26.79], ["M9", 78.000, 32.79],
+    ["M9", 169.667, 20.79], ["M9", 169.667, 26.79], ["M9", 169.667, 32.79],
     ["M9", 178.000, 20.79], ["M9", 178.000, 26.79], ["M9", 178.000, 32.79],
+    ["M9", 269.667, 20.79], ["M9", 269.667, 26.79], ["M9", 269.667, 32.79],
     ["M9", 278.000, 20.79], ["M9", 278.000, 26.79], ["M9", 278.000, 32.79],
+    ["M9", 369.667, 20.79], ["M9", 369.667, 26.79], ["M9", 369.667, 32.79],
     ["M9", 378.000, 20.79], ["M9", 378.000, 26.79], ["M9", 378.000, 32.79],
+    ["M9", 469.667, 20.79], ["M9", 469.667, 26.79], ["M9", 469.667, 32.79],
     ["M9", 478.000, 20.79], ["M9", 478.000, 26.79], ["M9", 478.000, 32.79],
+    ["M9", 19.667, 70.79], ["M9", 19.667, 76.79], ["M9", 19.667, 82.79],
     ["M9", 28.000, 70.79], ["M9", 28.000, 76.79], ["M9", 28.000, 82.79],
+    ["M9", 119.667, 70.79], ["M9", 119.667, 76.79], ["M9", 119.667, 82.79],
     ["M9", 128.000, 70.79], ["M9", 128.000, 76.79], ["M9", 128.000, 82.79],
+    ["M9", 219.667, 70.79], ["M9", 219.667, 76.79], ["M9", 219.667, 82.79],
     ["M9", 228.000, 70.79], ["M9", 228.000, 76.79], ["M9", 228.000, 82.79],
+    ["M9", 319.667, 70.79], ["M9", 319.667, 76.79], ["M9", 319.667, 82.79],
     ["M9", 328.000, 70.79], ["M9", 328.000, 76.79], ["M9", 328.000, 82.79],
+    ["M9", 419.667, 70.79], ["M9", 419.667, 76.79], ["M9", 419.667, 82.79],
     ["M9", 428.000, 70.79], ["M9", 428.000, 76.79], ["M9", 428.000, 82.79],
+    ["M9", 519.667, 70.79], ["M9", 519.667, 76.79], ["M9", 519.667, 82.79],
     ["M9", 528.000, 70.79], ["M9", 528.000, 76.79], ["M9", 528.000, 82.79],
+    ["M9", 69.667, 120.79], ["M9", 69.667, 126.79], ["M9", 69.667, 132.79],
     ["M9", 78.000, 120.79], ["M9", 78.000, 126.79], ["M9", 78.000, 132.79],
+    ["M9", 169.667, 120.79], ["M9", 169.667, 126.79], ["M9", 169.667, 132.79],
     ["M9", 178.000, 120.79], ["M9", 178.000, 126.79], ["M9", 178.000, 132.79],
+    ["M9", 269.667, 120.79], ["M9", 269.667, 126.79], ["M9", 269.667, 132.79],
     ["M9", 278.000, 120.79], ["M9", 278.000, 126.79], ["M9", 278.000, 132.79],
+    ["M9", 369.667, 120.79], ["M9", 369.667, 126.79], ["M9", 369.667, 132.79],
     ["M9", 378.000, 120.79], ["M9", 378.000, 126.79], ["M9", 378.000, 132.79],
+    ["M9", 469.667, 120.79], ["M9", 469.667, 126.79], ["M9", 469.667, 132.79],
     ["M9", 478.000, 120.79], ["M9", 478.000, 126.79], ["M9", 478.000, 132.79],
+    ["M9", 19.667, 170.79], ["M9", 19.667, 176.79], ["M9", 19.667, 182.79],
     ["M9", 28.000, 170.79], ["M9", 28.000, 176.79], ["M9", 28.000, 182.79],
+    ["M9", 119.667, 170.79], ["M9", 119.667, 176.79], ["M9", 119.667, 182.79],
     ["M9", 128.000, 170.79], ["M9", 128.000, 176.79], ["M9", 128.000, 182.79],
+    ["M9", 219.667, 170.79], ["M9", 219.667, 176.79], ["M9", 219.667, 182.79],
     ["M9", 228.000, 170.79], ["M9", 228.000, 176.79], ["M9", 228.000, 182.79],
+    ["M9", 319.667, 170.79], ["M9", 319.667, 176.79], ["M9", 319.667, 182.79],
     ["M9", 328.000, 170.79], ["M9", 328.000, 176.79], ["M9", 328.000, 182.79],
+    ["M9", 419.667, 170.79], ["M9", 419.667, 176.79], ["M9", 419.667, 182.79],
     ["M9", 428.000, 170.79], ["M9", 428.000, 176.79], ["M9", 428.000, 182.79],
+    ["M9", 519.667, 170.79], ["M9", 519.667, 176.79], ["M9", 519.667, 182.79],
     ["M9", 528.000, 170.79], ["M9", 528.000, 176.79], ["M9", 528.000, 182.79],
 ]
 

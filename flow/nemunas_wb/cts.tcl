@@ -47,7 +47,11 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/6_1_latency.rpt
 
-repair_design
+free_case_analysis
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+read_constraints
+estimate_top_wires
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
 detailed_placement

@@ -64,6 +64,11 @@ proc recover_threshold {target group} {
                 set slack $value
             }
         }
+        # A cell that this mode holds still (the MBIST enable's tree) has no
+        # slack here, and a slower one broke the slew limit where it switches
+        if {$slack == 1e9} {
+            continue
+        }
         lappend slvt [list $slack [get_full_name $cell] $master ${base}_L]
     }
     set share [expr {double([llength $slvt]) / $counted}]
@@ -123,13 +128,8 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
         recover_threshold $eco_slvt_target $eco_swap_group
     }
 
-    # Edits from the sign-off report of the routed top: drivers that sign-off
-    # finds over the slew limit, where this session's extraction sees none,
-    # and a buffer on every input port that lost its own
+    # A buffer on every input port that lost its own
     if {$wants_edits} {
-        foreach {name cell} $eco_resize {
-            replace_cell $name $cell
-        }
         foreach port [bare_inputs] {
             insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name eco_port
             puts "eco: buffer on port $port"

@@ -29,6 +29,15 @@ proc load_top_stage {stage {corners ""}} {
     estimate_top_wires
 }
 
+# Design repair must see every net switch, the test ports' and the MBIST
+# enable's too; read_constraints holds them again
+proc free_case_analysis {} {
+    unset_case_analysis [get_ports $::case_ports]
+    foreach pin [get_pins -of_objects [get_cells $::case_registers] -filter "direction == output"] {
+        catch {unset_case_analysis $pin}
+    }
+}
+
 # Wire values for the top's estimates
 # The spine's buses take M2 as much as M4 where the spine is busy, and
 # repairs on the mid-stack value alone (M4 and M5) left them about 300 ps

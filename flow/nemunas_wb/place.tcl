@@ -210,11 +210,11 @@ save_stage 4_global
 # no buffer, nor its net a repair: test_mode crossed the die from the port
 # alone (3.7 ns of slew). They are freed for the port buffers and the
 # repair, and held again behind it.
-unset_case_analysis [get_ports $case_ports]
+free_case_analysis
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 join_port_buffers
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints
 join_groups
 clear_regions

@@ -58,7 +58,10 @@ set pin_edge_margin         2.0
 # top's own bands. M7 straps cross the slices onto their M6 pins, and an
 # M8 and M9 mesh carries both nets to the bumps. The M6 straps stand clear
 # of the slices' halo at both spine edges; at an offset of 4 um the first
-# VSS strap fell into it. M8 and M9 straps are at their layers' widest.
+# VSS strap fell into it. M8 and M9 straps are at their layers' widest,
+# each pitch the densest that their spacing allows. A net's M9 straps
+# stand 25/3 um apart, so that its bumps (every 50 um) keep straps of their
+# own net under their pads.
 set pdn_rail_width          0.018
 set pdn_m5_width            0.12
 set pdn_m5_pitch            5.4
@@ -70,11 +73,19 @@ set pdn_m7_width            0.544
 set pdn_m7_pitch            10.0
 set pdn_m7_offset           1.0
 set pdn_m8_width            2.0
-set pdn_m8_pitch            12.5
+set pdn_m8_pitch            6.25
 set pdn_m8_offset           3.0
 set pdn_m9_width            2.0
-set pdn_m9_pitch            25.0
+set pdn_m9_pitch            8.3333
 set pdn_m9_offset           3.0
+
+# Hot regions (specification, power grid): M6 pairs every 10 um over the
+# rows outside the spine, where only the head, the channels and the east
+# column take them; extra M6 straps of alternate nets every 2 um across
+# the drop bands; and M5 straps at twice the density over the head
+set pdn_rows_m6_pitch       10.0
+set pdn_band_step           2.0
+set pdn_head_m5_shift       1.35
 
 # The top's M5 and M6 straps stop this far short of the slices. Ending at
 # a slice's edge, they broke end-of-line rules against the wires into the
@@ -109,11 +120,6 @@ set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
 set eco_setup_margin        0
 set eco_hold_margin         0
 
-# Cells that the last ECO gives a stronger drive, named by sign-off's slew
-# report of the routed top: an INVxp33 drove 62 um from the north-east
-# corner to the east column at 0.3246 ns against 0.32 ns
-set eco_resize              {_14325_ INVx2_ASAP7_75t_L}
-
 # SLVT share that the last ECO brings the top's cells down to, swapping this
 # many cells at a time
 set eco_slvt_target         0.28
@@ -132,8 +138,17 @@ set estimate_signal_layers  {M2 M3 M4 M5}
 # One buffer a port, small enough for the strips; repair sizes it up
 set port_buffer_cell        BUFx2_ASAP7_75t_L
 
-# Ports that the flow's SDC holds by case analysis
+# Ports and the register pin that the flow's SDC holds by case analysis.
+# The MBIST enable is held off in the mission modes, so its tree to the
+# eight slices had no transition in the flow and was never repaired, while
+# sign-off judges its slew in every mode.
 set case_ports              {test_mode scan_en}
+set case_registers          {u_mbist_ctrl.mbist_en$*}
+
+# Design repair keeps this share (percent) below the slew and capacitance
+# limits
+set repair_slew_margin      10
+set repair_cap_margin       10
 
 # Nets with more pins than this (the clocks before their trees) join no
 # clusters when repair cells are given to the regions
