@@ -27,12 +27,15 @@ proc hook_cts_limits {skew slew} {
 
 # Hold repair on global routes pads only the ends that miss. By default it
 # also pads ends that meet hold narrowly: with one end missing by 0.01 ps it
-# added 5,937 buffers, 5,159 of them in the port strips.
+# added 5,937 buffers, 5,159 of them in the port strips. Setup repair there
+# changes few cells at a time, each step timed: the whole repair was taken
+# back (RSZ-9930) after small changes upstream, and on one such database
+# -few_cells took the worst slack from -455 to -193 ps.
 proc hook_groute_repair {kind} {
     if {$kind eq "hold"} {
         return -hold_missed_only
     }
-    return {}
+    return -few_cells
 }
 
 # Repair options of an ECO on a routed database: setup repair changes few
