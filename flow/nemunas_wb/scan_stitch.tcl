@@ -199,10 +199,40 @@ proc drop_drivers {net} {
 }
 
 # Each flop's scan input takes the net before it; returns the last net
+# The next cell's SI hangs on a buffer of its own behind a flop whose QN
+# fans out widely. On the grant registers' nets, repair had buried the SI
+# pin behind the buffer tree that crosses the spine (about 1.2 ns at SS),
+# and the hold cells that shift needs on it then broke setup in func mode.
+proc scan_source {inst} {
+    set net [output_net $inst QN]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads < $::scan_isolate_fanout} {
+        return $net
+    }
+    set name "scan_isolate_[incr ::scan_isolated]"
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_isolate_buffer] $name]
+    set isolated [odb::dbNet_create [block] "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $isolated
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $buffer
+    }
+    $buffer setDoNotTouch 1
+    return $isolated
+}
+set scan_isolated 0
+
 proc chain_through {net order} {
     foreach inst $order {
         [$inst findITerm SI] connect $net
-        set net [output_net $inst QN]
+        set net [scan_source $inst]
     }
     return $net
 }
@@ -305,6 +335,7 @@ puts [format "scan stitch: %d lockup latches, lengths %d to %d (within %.2f%% of
     $shortest $longest [expr {100.0 * ($longest - $shortest) / ($longest + $shortest)}] \
     [expr {($longest + $shortest) / 2.0}]]
 puts "scan stitch: $total flops in $chain_count chains of $length_list"
+puts "scan stitch: $scan_isolated SI taps on buffers of their own"
 
 set report [open $build_dir/scan_chains.rpt w]
 puts $report "Scan chains of $block_name: $chain_count chains, $total flops, lengths $shortest to $longest"

@@ -175,6 +175,10 @@ set scan_tap_segment        u_tap.regs*
 
 # Lockup latch ahead of each slice chain, open while clk is low
 set scan_lockup_cell        DLLx1_ASAP7_75t_L
+
+# Flops with at least this many loads feed the next SI through a buffer
+set scan_isolate_fanout     16
+set scan_isolate_buffer     BUFx2_ASAP7_75t_L
 set scan_lockup_clock       clk
 
 # ----------------------------------------------------------------------------
