@@ -53,6 +53,9 @@ read_constraints
 estimate_top_wires
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
+untangle_scan_taps
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
 detailed_placement
 check_placement -verbose

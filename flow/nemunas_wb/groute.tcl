@@ -28,6 +28,7 @@ estimate_parasitics -global_routing
 report_stage 6_2_groute_first
 global_route -start_incremental
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap {*}[run_hook groute_repair setup]
+untangle_scan_taps
 repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent $repair_hold_buffer_percent \
     {*}[run_hook groute_repair hold]
 detailed_placement

@@ -46,3 +46,135 @@ proc free_case_analysis {} {
 proc estimate_top_wires {} {
     set_wire_rc -signal -layers $::estimate_signal_layers
 }
+
+# A scan input that repair left behind the buffers and inverters of a
+# functional net takes a buffer of its own from the net of the same sense
+# whose driver stands nearest it, and the cells that then drive nothing go. On the grant
+# registers' nets repair had buried SI pins behind the buffer trees that
+# cross the spine (over 1 ns at SS); hold repair pads them from there.
+# Chains that carry the scan bit alone, as hold cells do, stay.
+set scan_taps 0
+proc untangle_scan_taps {} {
+    set moved 0
+    set removed 0
+    set flops {}
+    foreach inst [[block] getInsts] {
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend flops $inst
+        }
+    }
+    foreach inst $flops {
+        set pin [$inst findITerm SI]
+        if {[$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        set chain [list $net]
+        set senses [list 0]
+        set shared 0
+        set odd 0
+        set current $net
+        while {[llength $chain] < 200} {
+            set driver ""
+            set loads 0
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads > 1 && $current ne $net} {
+                set shared 1
+            }
+            if {$driver eq "" || [llength [$current getBTerms]] || [$driver isDoNotTouch]
+                    || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+                set odd [expr {!$odd}]
+            }
+            set current [$input getNet]
+            lappend chain $current
+            lappend senses $odd
+        }
+        if {!$shared} {
+            continue
+        }
+        # Of the nets of the same sense, the one whose driver stands nearest
+        # the flop, the earliest of equals
+        lassign [$inst getLocation] x y
+        set target 0
+        set best ""
+        for {set index 0} {$index < [llength $chain]} {incr index} {
+            if {[lindex $senses $index]} {
+                continue
+            }
+            set distance ""
+            foreach iterm [[lindex $chain $index] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] driver_x driver_y
+                    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                }
+            }
+            if {$distance ne "" && ($best eq "" || $distance <= $best)} {
+                set best $distance
+                set target $index
+            }
+        }
+        if {$target < $::scan_untangle_steps} {
+            continue
+        }
+        set root [lindex $chain $target]
+        set source ""
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        set name "scan_tap_[incr ::scan_taps]"
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_isolate_buffer] $name]
+        set tap [odb::dbNet_create [block] "${name}_net"]
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $tap
+        if {$source ne ""} {
+            $buffer setLocation {*}[$source getLocation]
+            if {[$source getGroup] ne "NULL"} {
+                [$source getGroup] addInst $buffer
+            }
+        } else {
+            $buffer setLocation {*}[$inst getLocation]
+        }
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        $pin disconnect
+        $pin connect $tap
+        incr moved
+
+        # Cells left without loads
+        while {$net ne $root} {
+            set loads 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                } elseif {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$loads > 0 || $driver eq "" || [llength [$net getBTerms]]} {
+                break
+            }
+            set upstream [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            set net $upstream
+        }
+    }
+    puts "scan taps: $moved SI pins on buffers of their own nearer their flops, $removed cells without loads removed"
+}

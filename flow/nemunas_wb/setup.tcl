@@ -179,6 +179,10 @@ set scan_lockup_cell        DLLx1_ASAP7_75t_L
 # Flops with at least this many loads feed the next SI through a buffer
 set scan_isolate_fanout     16
 set scan_isolate_buffer     BUFx2_ASAP7_75t_L
+
+# After setup repair, an SI pin that sits this many buffers or more down a
+# functional net gets a tap of its own (load.tcl, untangle_scan_taps)
+set scan_untangle_steps     2
 set scan_lockup_clock       clk
 
 # ----------------------------------------------------------------------------
