@@ -297,20 +297,22 @@ for {set chain 0} {$chain < $slice_chain_count} {incr chain} {
 for {set chain $slice_chain_count} {$chain < $chain_count} {incr chain} {
     set in_net [port_net "$scan_in_port\[$chain\]"]
     set order [dict get $orders $chain]
+    # The TAP's segment, which the RTL runs from this chain's ports, comes
+    # first, so that a flop of the core tree launches the scan output. Its
+    # last register hangs on the test clock mux, 124 ps after the mean
+    # arrival of clk at SS in capture, over the bound for port registers.
     if {$chain == $scan_tap_chain} {
-        set tap_loads [$in_net getITerms]
-        foreach iterm $tap_loads {
-            $iterm disconnect
-        }
+        set bterm [[block] findBTerm "$scan_out_port\[$chain\]"]
+        set in_net [$bterm getNet]
+        $bterm disconnect
+        set out_net [odb::dbNet_create [block] "scan_out_net_$chain"]
+        $bterm connect $out_net
         set last_net [chain_through $in_net $order]
-        foreach iterm $tap_loads {
-            $iterm connect $last_net
-        }
-        continue
+    } else {
+        set last_net [chain_through $in_net $order]
+        set out_net [port_net "$scan_out_port\[$chain\]"]
+        drop_drivers $out_net
     }
-    set last_net [chain_through $in_net $order]
-    set out_net [port_net "$scan_out_port\[$chain\]"]
-    drop_drivers $out_net
     set buffer [odb::dbInst_create [block] $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $last_net
     [$buffer findITerm Y] connect $out_net
@@ -362,14 +364,15 @@ puts $report ""
 puts $report "Order, from the scan input"
 dict for {chain order} $orders {
     puts $report "chain $chain"
+    if {$chain == $scan_tap_chain} {
+        puts $report "  u_tap ($tap_length registers of the RTL's segment)"
+    }
     foreach inst $order {
         puts $report "  [plain_name $inst]"
     }
     if {$chain < $slice_chain_count} {
         puts $report "  scan_lockup_$chain (latch)"
         puts $report "  u_slice_[expr {$chain / $scan_slice_chains}]/$scan_in_port\[[expr {$chain % $scan_slice_chains}]\]"
-    } elseif {$chain == $scan_tap_chain} {
-        puts $report "  u_tap ($tap_length registers of the RTL's segment)"
     }
 }
 close $report
@@ -395,7 +398,7 @@ dict for {chain order} $orders {
         lappend segments "\{\"kind\": \"lockup\", \"cell\": \"scan_lockup_$chain\", \"master\": \"$scan_lockup_cell\"\}"
         lappend segments "\{\"kind\": \"slice\", \"instance\": \"u_slice_$slice_index\", \"chain\": $slice_chain, \"length\": [lindex $slice_lengths $slice_chain]\}"
     } elseif {$chain == $scan_tap_chain} {
-        lappend segments "\{\"kind\": \"rtl\", \"instance\": \"u_tap\", \"length\": $tap_length\}"
+        set segments [linsert $segments 0 "\{\"kind\": \"rtl\", \"instance\": \"u_tap\", \"length\": $tap_length\}"]
     }
     lappend entries "    \{\"chain\": $chain, \"scan_in\": \"$scan_in_port\[$chain\]\", \"scan_out\": \"$scan_out_port\[$chain\]\", \"length\": [dict get $lengths $chain], \"top_inversions\": $inversions,\n      \"segments\": \[[join $segments {, }]\]\}"
 }
