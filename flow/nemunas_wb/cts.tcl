@@ -42,6 +42,7 @@ save_stage 6_1_tree
 # Port delays now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
+add_port_margins
 estimate_top_wires
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -50,6 +51,7 @@ report_clock_latency -include_internal_latency -digits 1 > $build_dir/6_1_latenc
 free_case_analysis
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints
+add_port_margins
 estimate_top_wires
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap

@@ -26,6 +26,7 @@ proc load_top_stage {stage {corners ""}} {
     }
     read_db $::build_dir/$stage.odb
     read_constraints
+    add_port_margins
     estimate_top_wires
 }
 
@@ -36,6 +37,18 @@ proc free_case_analysis {} {
     foreach pin [get_pins -of_objects [get_cells $::case_registers] -filter "direction == output"] {
         catch {unset_case_analysis $pin}
     }
+}
+
+# Flat timing counts port budgets from the mean arrival of every register,
+# the slices' too, which lies earlier than the top's own. Inputs into the
+# head keep that much more hold in the flow: flat timing missed hold by up
+# to 4.0 ps on scan inputs where the top's own timing met it.
+proc add_port_margins {} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return
+    }
+    set ports [get_ports -filter "direction == input" $::flat_margin_ports]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::flat_input_hold_margin}] -add_delay $ports
 }
 
 # Wire values for the top's estimates

@@ -145,6 +145,11 @@ set port_buffer_cell        BUFx2_ASAP7_75t_L
 set case_ports              {test_mode scan_en}
 set case_registers          {u_mbist_ctrl.mbist_en$*}
 
+# Input ports into the head and their extra hold in the flow, in ps
+# (load.tcl, add_port_margins)
+set flat_margin_ports       {ret_* scan_in*}
+set flat_input_hold_margin  6
+
 # Design repair keeps this share (percent) below the slew and capacitance
 # limits
 set repair_slew_margin      10
