@@ -6,6 +6,8 @@
 # scan_out pin keeps its port. The other flops of the top make chains 128
 # to 135; chain 135 ends in the TAP's segment of the RTL.
 
+source flow/lib/scan.tcl
+
 set database [ord::get_db]
 
 # ----------------------------------------------------------------------------
@@ -141,72 +143,6 @@ dict for {chain order} $orders {
 # Wiring
 # ----------------------------------------------------------------------------
 
-proc port_net {name} {
-    set bterm [[block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan stitch: no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] "[$inst getName]_scan_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# The top chains' outputs are tied low in the RTL: their drivers go, and
-# so does a tie cell that is left without loads
-proc drop_drivers {net} {
-    set inputs {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-            foreach pin [$inst getITerms] {
-                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                    lappend inputs [$pin getNet]
-                }
-            }
-            odb::dbInst_destroy $inst
-        }
-    }
-    foreach input [lsort -unique $inputs] {
-        set loads 0
-        set drivers {}
-        foreach iterm [$input getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            } elseif {[$iterm isOutputSignal]} {
-                lappend drivers [$iterm getInst]
-            }
-        }
-        if {$loads == 0 && [llength [$input getBTerms]] == 0} {
-            foreach driver $drivers {
-                odb::dbInst_destroy $driver
-            }
-            odb::dbNet_destroy $input
-        }
-    }
-}
-
-# Each flop's scan input takes the net before it; returns the last net
-proc chain_through {net order} {
-    foreach inst $order {
-        [$inst findITerm SI] connect $net
-        set net [output_net $inst QN]
-    }
-    return $net
-}
-
 # The region whose box holds a point, for cells placed by hand
 proc group_at {x y} {
     foreach group [[block] getGroups] {
@@ -221,7 +157,6 @@ proc group_at {x y} {
 
 set clock_net [[[block] findBTerm $scan_lockup_clock] getNet]
 set lockup_master [$database findMaster $scan_lockup_cell]
-set buffer_master [$database findMaster $scan_out_buffer]
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 
 # Slice chains
@@ -278,14 +213,7 @@ for {set chain $slice_chain_count} {$chain < $chain_count} {incr chain} {
         }
         continue
     }
-    set last_net [chain_through $in_net $order]
-    set out_net [port_net "$scan_out_port\[$chain\]"]
-    drop_drivers $out_net
-    set buffer [odb::dbInst_create [block] $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $last_net
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[[lindex $order end] getLocation]
-    $buffer setPlacementStatus PLACED
+    end_chain $chain [chain_through $in_net $order] [lindex $order end]
 }
 
 # ----------------------------------------------------------------------------
