@@ -3,30 +3,13 @@
 # ----------------------------------------------------------------------------
 
 source flow/lib/setup.tcl
+source flow/lib/route.tcl
 
 set ::clock_tree_built 1
 load_stage 6_2_groute {SS FF}
 set_routing_layers -signal $route_bottom_layer-$route_top_layer \
     -clock $route_clock_bottom-$route_top_layer
 
-# Detailed route
-detailed_route \
-    -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer \
-    -output_drc $build_dir/6_3_route_drc.rpt \
-    -droute_end_iter $route_end_iterations \
-    -verbose 1
-
-# Antennas: the kit's LEF carries no antenna rules, so this only reports
-check_antennas
-
-# Fill every row gap, then join the fillers' rails
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Saved ahead of extraction, which drops the router's patches
-save_stage 6_3_route def verilog
-
-extract_wires $build_dir/6_3_route.spef
+route_and_fill 6_3_route
+save_routed 6_3_route
 report_stage 6_3_route
