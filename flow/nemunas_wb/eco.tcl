@@ -9,6 +9,8 @@
 # database, and an ECO that timed func alone left it missed.
 
 source flow/nemunas_wb/load.tcl
+source flow/lib/route.tcl
+source flow/lib/eco.tcl
 
 set from_stage [env_value FLOW_FROM]
 set to_stage   [env_value FLOW_TO]
@@ -26,21 +28,7 @@ run_hook net_layers $hold_nets $hold_layers
 # database that is saved below
 read_spef $build_dir/$from_stage.spef
 
-proc violations {} {
-    list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count]
-}
-
-lassign [violations] setup hold slews loads
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
-    $setup $hold $slews $loads]
-
-# A cell's footprint: its master without the threshold flavour, whose
-# layouts share one outline and pins
-proc footprint {inst} {
-    regsub {_(SL|L|R)$} [[$inst getMaster] getName] {} name
-    return $name
-}
+lassign [report_violations before] setup hold slews loads
 
 # SLVT cells back to LVT in place, those with the most setup slack first,
 # a group at a time while the worst slack stays at the margin; a group that
@@ -110,11 +98,8 @@ set wants_hold  [expr {"hold" in $repairs && $hold < $eco_hold_margin}]
 set wants_power [expr {"power" in $repairs}]
 set wants_edits [expr {"edits" in $repairs}]
 if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
-    # Cells and places before the edits
-    set before [dict create]
-    foreach inst [[block] getInsts] {
-        dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
-    }
+    # A threshold swap keeps the footprint, so it counts as no change
+    set before [cell_places footprint]
 
     # The repairs of the tree and the routes took a third of the top's
     # cells to SLVT, over the limit of 32%. Cells off the critical paths go
@@ -147,62 +132,13 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
     }
     repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair hold]
 
-    # Only new and resized cells move in legalization
-    set locked {}
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-                && [lindex [dict get $before $name] 0] eq [footprint $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Wires of every net whose pins changed or moved are routed anew
-    set touched [dict create]
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        set now [list [footprint $inst] {*}[$inst getLocation]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [dict size $touched] nets routed again"
+    legalize_changed $before footprint
+    unroute_changed $before footprint
 
     global_route -end_incremental
-    detailed_route \
-        -bottom_routing_layer $route_bottom_layer \
-        -top_routing_layer $route_top_layer \
-        -output_drc $build_dir/${to_stage}_drc.rpt \
-        -droute_end_iter $route_end_iterations \
-        -verbose 1
-    check_antennas
-
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
+    route_and_fill $to_stage
 }
 
-# Saved ahead of extraction, which drops the router's patches
-save_stage $to_stage def verilog
-
-extract_wires $build_dir/$to_stage.spef
-lassign [violations] setup hold slews loads
-puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
-    $setup $hold $slews $loads]
+save_routed $to_stage
+report_violations after
 report_stage $to_stage
