@@ -75,9 +75,7 @@ finish: their timing audit takes about 4.5 s a port, some 13 hours a mode
 for the top's 10,703 ports. The early run on the synthesized netlist passes
 sdc, constrained and exceptions; nothing stands in for clocks. The repair on
 the global routes is sensitive to small changes upstream: three trial fixes
-made it take back its whole work (`runs/2026-12-20-top-closure.rst`). The
-slice's and the top's scan swap, scan stitch, route and ECO scripts still
-repeat each other and are not folded into `flow/lib`.
+made it take back its whole work (`runs/2026-12-20-top-closure.rst`).
 
 ## Using it
 
