@@ -6,6 +6,8 @@
 # scan_out pin keeps its port. The other flops of the top make chains 128
 # to 135; chain 135 ends in the TAP's segment of the RTL.
 
+source flow/lib/scan.tcl
+
 set database [ord::get_db]
 
 # ----------------------------------------------------------------------------
@@ -141,64 +143,6 @@ dict for {chain order} $orders {
 # Wiring
 # ----------------------------------------------------------------------------
 
-proc port_net {name} {
-    set bterm [[block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan stitch: no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] "[$inst getName]_scan_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# The top chains' outputs are tied low in the RTL: their drivers go, and
-# so does a tie cell that is left without loads
-proc drop_drivers {net} {
-    set inputs {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-            foreach pin [$inst getITerms] {
-                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                    lappend inputs [$pin getNet]
-                }
-            }
-            odb::dbInst_destroy $inst
-        }
-    }
-    foreach input [lsort -unique $inputs] {
-        set loads 0
-        set drivers {}
-        foreach iterm [$input getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            } elseif {[$iterm isOutputSignal]} {
-                lappend drivers [$iterm getInst]
-            }
-        }
-        if {$loads == 0 && [llength [$input getBTerms]] == 0} {
-            foreach driver $drivers {
-                odb::dbInst_destroy $driver
-            }
-            odb::dbNet_destroy $input
-        }
-    }
-}
-
-# Each flop's scan input takes the net before it; returns the last net
 # The next cell's SI hangs on a buffer of its own behind a flop whose QN
 # fans out widely. On the grant registers' nets, repair had buried the SI
 # pin behind the buffer tree that crosses the spine (about 1.2 ns at SS),
@@ -229,14 +173,6 @@ proc scan_source {inst} {
 }
 set scan_isolated 0
 
-proc chain_through {net order} {
-    foreach inst $order {
-        [$inst findITerm SI] connect $net
-        set net [scan_source $inst]
-    }
-    return $net
-}
-
 # The region whose box holds a point, for cells placed by hand
 proc group_at {x y} {
     foreach group [[block] getGroups] {
@@ -251,7 +187,6 @@ proc group_at {x y} {
 
 set clock_net [[[block] findBTerm $scan_lockup_clock] getNet]
 set lockup_master [$database findMaster $scan_lockup_cell]
-set buffer_master [$database findMaster $scan_out_buffer]
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 
 # Slice chains
@@ -266,7 +201,7 @@ for {set chain 0} {$chain < $slice_chain_count} {incr chain} {
         error "scan stitch: [$slice getName]/[[$slice_pin getMTerm] getName] is not on $scan_in_port\[$chain\]"
     }
     $slice_pin disconnect
-    set last_net [chain_through $in_net [dict get $orders $chain]]
+    set last_net [chain_through $in_net [dict get $orders $chain] scan_source]
 
     set latch [odb::dbInst_create [block] $lockup_master "scan_lockup_$chain"]
     set latch_net [odb::dbNet_create [block] "scan_lockup_net_$chain"]
@@ -293,7 +228,7 @@ for {set chain 0} {$chain < $slice_chain_count} {incr chain} {
     lappend latches $latch
 }
 
-# Top chains; chain 135 takes the TAP's scan input behind its own flops
+# Top chains; chain 135 runs through the TAP's segment first
 for {set chain $slice_chain_count} {$chain < $chain_count} {incr chain} {
     set in_net [port_net "$scan_in_port\[$chain\]"]
     set order [dict get $orders $chain]
@@ -307,17 +242,15 @@ for {set chain $slice_chain_count} {$chain < $chain_count} {incr chain} {
         $bterm disconnect
         set out_net [odb::dbNet_create [block] "scan_out_net_$chain"]
         $bterm connect $out_net
-        set last_net [chain_through $in_net $order]
+        set last_net [chain_through $in_net $order scan_source]
+        set buffer [odb::dbInst_create [block] [$database findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $last_net
+        [$buffer findITerm Y] connect $out_net
+        $buffer setLocation {*}[[lindex $order end] getLocation]
+        $buffer setPlacementStatus PLACED
     } else {
-        set last_net [chain_through $in_net $order]
-        set out_net [port_net "$scan_out_port\[$chain\]"]
-        drop_drivers $out_net
+        end_chain $chain [chain_through $in_net $order scan_source] [lindex $order end]
     }
-    set buffer [odb::dbInst_create [block] $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $last_net
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[[lindex $order end] getLocation]
-    $buffer setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
