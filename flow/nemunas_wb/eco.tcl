@@ -31,10 +31,12 @@ read_spef $build_dir/$from_stage.spef
 lassign [report_violations before] setup hold slews loads
 
 # SLVT cells back to LVT in place, those with the most setup slack first,
-# a group at a time while the worst slack stays at the margin; a group that
-# takes it under is put back, and the recovery ends there
+# a group at a time while the worst slack stays at the margin, or where the
+# repairs left it lower, at that slack; a group that takes it under is put
+# back, and the recovery ends there
 proc recover_threshold {target group} {
     set counted 0
+    set total 0
     set slvt {}
     foreach cell [get_cells *] {
         set master [get_property $cell ref_name]
@@ -45,6 +47,7 @@ proc recover_threshold {target group} {
         if {![regexp {^(.*_ASAP7_75t)_SL$} $master -> base]} {
             continue
         }
+        incr total
         set slack 1e9
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
             set value [get_property $pin slack_max]
@@ -59,9 +62,10 @@ proc recover_threshold {target group} {
         }
         lappend slvt [list $slack [get_full_name $cell] $master ${base}_L]
     }
-    set share [expr {double([llength $slvt]) / $counted}]
-    puts [format "eco: %d of %d cells in SLVT (%.1f%%)" [llength $slvt] $counted [expr {100 * $share}]]
+    set share [expr {double($total) / $counted}]
+    puts [format "eco: %d of %d cells in SLVT (%.1f%%)" $total $counted [expr {100 * $share}]]
 
+    set floor [expr {min($::eco_setup_margin, [worst_slack -max])}]
     set slvt [lsort -real -decreasing -index 0 $slvt]
     set swapped 0
     while {$share > $target && $swapped < [llength $slvt]} {
@@ -69,14 +73,14 @@ proc recover_threshold {target group} {
         foreach entry $chunk {
             replace_cell [lindex $entry 1] [lindex $entry 3]
         }
-        if {[worst_slack -max] < $::eco_setup_margin} {
+        if {[worst_slack -max] < $floor} {
             foreach entry $chunk {
                 replace_cell [lindex $entry 1] [lindex $entry 2]
             }
             break
         }
         incr swapped [llength $chunk]
-        set share [expr {double([llength $slvt] - $swapped) / $counted}]
+        set share [expr {double($total - $swapped) / $counted}]
     }
     puts [format "eco: %d cells back to LVT, SLVT now %.1f%%" $swapped [expr {100 * $share}]]
 }
@@ -106,13 +110,6 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
     # A threshold swap keeps the footprint, so it counts as no change
     set before [cell_places footprint]
 
-    # The repairs of the tree and the routes took a third of the top's
-    # cells to SLVT, over the limit of 32%. Cells off the critical paths go
-    # back to LVT in place: the two share each outline, so no wire moves.
-    if {$wants_power} {
-        recover_threshold $eco_slvt_target $eco_swap_group
-    }
-
     # A buffer on every input port that lost its own
     if {$wants_edits} {
         foreach port [bare_inputs] {
@@ -131,6 +128,14 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}[run_hook eco_repair setup]
     }
     repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair hold]
+
+    # The repairs of the tree and the routes took a third of the top's
+    # cells and more to SLVT, over the limit of 32%. Behind this round's
+    # repairs, cells off the critical paths go back to LVT in place: the two
+    # share each outline, so no wire moves.
+    if {$wants_power} {
+        recover_threshold $eco_slvt_target $eco_swap_group
+    }
 
     legalize_changed $before footprint
     unroute_changed $before footprint
