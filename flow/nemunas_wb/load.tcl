@@ -149,7 +149,8 @@ proc untangle_scan_taps {} {
                 set source [$iterm getInst]
             }
         }
-        set name "scan_tap_[incr ::scan_taps]"
+        while {[[block] findInst "scan_tap_[incr ::scan_taps]"] ne "NULL"} {}
+        set name "scan_tap_$::scan_taps"
         set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_isolate_buffer] $name]
         set tap [odb::dbNet_create [block] "${name}_net"]
         [$buffer findITerm A] connect $root
