@@ -61,8 +61,8 @@ proc estimate_top_wires {} {
 }
 
 # A scan input that repair left behind the buffers and inverters of a
-# functional net takes a buffer of its own from the net of the same sense
-# whose driver stands nearest it, and the cells that then drive nothing go. On the grant
+# functional net takes a buffer of its own from a net of the same sense
+# nearer the root, and the cells that then drive nothing go. On the grant
 # registers' nets repair had buried SI pins behind the buffer trees that
 # cross the spine (over 1 ns at SS); hold repair pads them from there.
 # Chains that carry the scan bit alone, as hold cells do, stay.
@@ -118,12 +118,15 @@ proc untangle_scan_taps {} {
         if {!$shared} {
             continue
         }
-        # Of the nets of the same sense, the one whose driver stands nearest
-        # the flop, the earliest of equals
+        # Of the nets of the same sense, the first from the root whose driver
+        # stands within reach of the flop, else the one whose driver stands
+        # nearest it. Repair had led some trees back to the flop, so the
+        # nearest driver alone can sit at the end of the long way.
         lassign [$inst getLocation] x y
         set target 0
         set best ""
-        for {set index 0} {$index < [llength $chain]} {incr index} {
+        set reach [dbu $::scan_tap_reach]
+        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
             if {[lindex $senses $index]} {
                 continue
             }
@@ -134,7 +137,14 @@ proc untangle_scan_taps {} {
                     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
                 }
             }
-            if {$distance ne "" && ($best eq "" || $distance <= $best)} {
+            if {$distance eq ""} {
+                continue
+            }
+            if {$distance <= $reach} {
+                set target $index
+                break
+            }
+            if {$best eq "" || $distance < $best} {
                 set best $distance
                 set target $index
             }

@@ -188,6 +188,10 @@ set scan_isolate_buffer     BUFx2_ASAP7_75t_L
 # After setup repair, an SI pin that sits this many buffers or more down a
 # functional net gets a tap of its own (load.tcl, untangle_scan_taps)
 set scan_untangle_steps     2
+
+# A tap's source is the first net from the root whose driver stands this
+# close to the flop (um)
+set scan_tap_reach          40
 set scan_lockup_clock       clk
 
 # ----------------------------------------------------------------------------
