@@ -12,7 +12,7 @@ HANDOFF_VIEWS := $(HANDOFF)/views
 # and the top's view names are spelled out
 .SECONDEXPANSION:
 
-.PHONY: handoff handoff-slice handoff-top
+.PHONY: handoff handoff-slice handoff-top handoff-check handoff-check-planted
 
 handoff: handoff-slice handoff-top
 
@@ -94,3 +94,56 @@ handoff-top: $$(TOP_BUILD)/6_final.gds $$(TOP_BUILD)/6_final.v $$(TOP_BUILD)/6_f
 	cp $(HANDOFF_TOP_SDC) $(HANDOFF)/$(TOP)/sdc/views.sdc
 	$(call handoff_sums,$(HANDOFF)/$(TOP))
 	@echo "hand-off: $(HANDOFF)/$(TOP)"
+
+# ----------------------------------------------------------------------------
+# Checks of the top's views
+# ----------------------------------------------------------------------------
+# The abstract against the routed DEF, and each corner's timing model against
+# the port slacks of a sign-off run on the same layout, in func mode, whose
+# constraints the models take. Sign-off's slack check alone gives them:
+#   signoff run signoff/nemunas_wb.toml --only slack --out build/signoff/handoff_slack
+# Sign-off counts each port budget from one reference register and credits
+# the clock tree that it shares with the port's register, where the models
+# count from the clock pin. A port may therefore differ from the others by
+# the spread of the registers' clock arrivals that sign-off lists.
+
+HANDOFF_CHECKS  := build/checks/handoff
+HANDOFF_SIGNOFF ?= build/signoff/handoff_slack
+
+# $(call handoff_abstract,LEF,LOG) and $(call handoff_timing,LIB,CORNER,OUT),
+# which writes OUT.log and a table of every port, OUT.tsv
+handoff_abstract = python3 scripts/check_views.py abstract --lef $(1) --def $(TOP_BUILD)/6_final.def \
+  --tech-lef $(KIT_TECH_LEF) --macro $(TOP) >$(2) 2>&1
+handoff_timing = python3 scripts/check_views.py timing --lib $(1) --cell $(TOP) \
+  --facts $(HANDOFF_SIGNOFF)/timing/func/$(2)/sta.tsv --layout $(TOP_BUILD)/6_final.def \
+  --driver-lib $(call kit_libs,$(2)) --table $(3).tsv >$(3).log 2>&1
+handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# Every check runs; the target fails if any of them failed
+handoff-check: $(HANDOFF_TOP_VIEWS) $$(TOP_BUILD)/6_final.def
+	@mkdir -p $(HANDOFF_CHECKS); failed=""; \
+	$(call handoff_abstract,$(HANDOFF_TOP_LEF),$(HANDOFF_CHECKS)/abstract.log) || failed="$$failed abstract"; \
+	grep -v ': layer ' $(HANDOFF_CHECKS)/abstract.log; \
+	$(foreach corner,SS TT FF,\
+	  $(call handoff_timing,$(HANDOFF_VIEWS)/nemunas_wb_$(call handoff_lower,$(corner)).lib,$(corner),$(HANDOFF_CHECKS)/timing_$(call handoff_lower,$(corner))) \
+	    || failed="$$failed timing_$(call handoff_lower,$(corner))"; \
+	  head -20 $(HANDOFF_CHECKS)/timing_$(call handoff_lower,$(corner)).log;) \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
+	echo "handoff-check: every check passed"
+
+# Each check on a copy with one planted fault, which it must find: a pin
+# moved by one M3 track, and one arc of hold_alu[0] 100 ps late at SS
+HANDOFF_PLANTED := $(HANDOFF_CHECKS)/planted
+
+handoff-check-planted: $(HANDOFF_TOP_VIEWS) $$(TOP_BUILD)/6_final.def
+	@mkdir -p $(HANDOFF_PLANTED); failed=""; \
+	python3 scripts/plant_view_fault.py lef --in $(HANDOFF_TOP_LEF) --out $(HANDOFF_PLANTED)/$(TOP).lef \
+	  --pin 'alu_addr[0]' --dx 0.036 || exit 1; \
+	python3 scripts/plant_view_fault.py lib --in $(HANDOFF_VIEWS)/nemunas_wb_ss.lib \
+	  --out $(HANDOFF_PLANTED)/nemunas_wb_ss.lib --pin 'hold_alu[0]' --delta 100 || exit 1; \
+	$(call handoff_abstract,$(HANDOFF_PLANTED)/$(TOP).lef,$(HANDOFF_PLANTED)/abstract.log); status=$$?; \
+	grep -v ': layer ' $(HANDOFF_PLANTED)/abstract.log; [ $$status -eq 1 ] || failed="$$failed abstract"; \
+	$(call handoff_timing,$(HANDOFF_PLANTED)/nemunas_wb_ss.lib,SS,$(HANDOFF_PLANTED)/timing_ss); status=$$?; \
+	head -20 $(HANDOFF_PLANTED)/timing_ss.log; [ $$status -eq 1 ] || failed="$$failed timing_ss"; \
+	if [ -n "$$failed" ]; then echo "handoff-check-planted: not found:$$failed"; exit 1; fi; \
+	echo "handoff-check-planted: every planted fault was found"
