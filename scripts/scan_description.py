@@ -163,6 +163,11 @@ def describe(args):
         chain_gates = set()
         for order, (name, master, edge, data_to_out, frames, instance) in enumerate(reversed(elements), 1):
             cell = design.cells[master]
+            for control in ("clear", "preset"):
+                if control in cell.storage.attributes:
+                    held = capture.function(cell.storage.attributes[control])
+                    if held.evaluate(*capture.inputs(frames, instance, held)) != 0:
+                        sys.exit("scan description: %s: %s not held off in capture" % (name, control))
             clock_net = shift.pin_net(instance, clock_pin(shift, cell.storage))
             domain, _ = mission.clock_of(frames, clock_net)
             domains[domain] = domains.get(domain, 0) + 1
@@ -224,6 +229,8 @@ def describe(args):
                      % (args.top, len(chains), total, min(lengths), max(lengths)))
         handle.write("in shift (%s) every cell is clocked from port %s\n"
                      % (", ".join("%s=%d" % item for item in SHIFT.items()), args.clock))
+        handle.write("with test_mode=1 and scan_en at 1 or 0, no cell's asynchronous clear or preset can act,"
+                     " whatever the other inputs\n")
         handle.write("cells by mission clock domain (clk, tck); lockup cells with the bit they follow"
                      " and their origin in um\n\n")
         handle.write("%-5s  %-13s  %-14s  %6s  %8s  %5s  %5s  %5s  %s\n" % (
