@@ -95,6 +95,14 @@ The schedulers keep to the interface rules as follows.
   and not yet written, and a new register never takes an address with an ALU
   result in flight.
 
+The MBIST runs plant faults in the model of the macro, which the design
+cannot tell from a real macro. ``+mbist_fault`` plants a stuck-at-1 bit 0 in
+one macro for the whole run. The bench can also plant stuck-at-0 and
+stuck-at-1 bits in any set of macros at run time, through the package
+``fakeregfile_fault_pkg`` in the file of the macro model, and clear them again.
+Each macro takes a change at its next clock edge. Faults are planted only while
+no stream or ALU traffic runs, so that no load reads a faulty word.
+
 The ALU scheduler of each bank issues results at random (a given percentage),
 in every cycle, or in every cycle with single gaps that keep the head-wait
 count below 32 on a tracked bank. In every mode it issues no new result in the
@@ -222,8 +230,11 @@ Plusargs                                                Covers                  
                                                         in every slice behind an ALU result in every
                                                         cycle (head-wait hold, load still written)
 ``+test=tracker +tracker_entries=96``                   every slice's tracker filled to exactly N,    4.5, 5.3, 5.4   release, overflow,
-                                                        half of it released at random and filled                      load, tap
-                                                        again, then every register released (no
+                                                        eight passes that free one entry in each                      load, tap
+                                                        group of eight and fill the holes again
+                                                        (section 4.1), half of it released at
+                                                        random and filled again, then every
+                                                        register released (no
                                                         overflow), N+1 on banks 2 and 5 (both flags
                                                         read through the TAP, no data lost), one
                                                         half sent twice, and the flag cleared only
@@ -243,8 +254,10 @@ Plusargs                                                Covers                  
                                                         runs in succession with ``tck`` stopped
                                                         during the second, a start repeated during a
                                                         run (one run, its result copied), a core
-                                                        reset during a run (run started again) and a
-                                                        TAP reset during a run (no result)
+                                                        reset during a run (run started again), a
+                                                        TAP reset during a run (no result), and four
+                                                        runs with planted faults in half of the 72
+                                                        macros (section 4.2)
 ``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  the first part of the MBIST run with a        4.7, 5.4, 5.5   mbist
                                                         stuck-at-1 bit in data macro 5 of slice 3,
                                                         which must read as status bit 33 alone, also
@@ -266,6 +279,52 @@ Plusargs                                                Covers                  
 
 The tracker run must name the RTL's ``TRACKER_ENTRIES``. Every other run is
 legal for any size from 32 to 96.
+
+4.1 Tracker holes
+-----------------
+
+The tracker's RTL finds its lowest free entry in groups of eight: a group is
+chosen first and then an entry inside it. A fault in the group choice can add
+a second free entry in a higher group to an allocation. Both entries then hold
+the same key and are freed by the same release, so only the number of free
+entries shows the fault. A fill from empty exposes it at the first entry of a
+group only.
+
+After the first fill to N, the tracker run therefore makes eight passes on
+every bank. Pass p releases the register in entry 8g + (g + p) mod 8 of every
+group g and then opens as many new registers, which fill the holes from the
+lowest one up. At the first of these allocations every hole above group 0
+lies over taken entries of its own group while group 0 has a free entry, and
+over the eight passes every entry above group 0 is such a hole once. The
+tracker must be exactly full after each pass, with no overflow flag. An entry
+taken twice leaves the last new register without an entry, which the OVERFLOW
+read and a missing release report. The bench finds the register in each entry
+from the model, which allocates the lowest free entry as the specification
+requires.
+
+4.2 Planted MBIST faults
+------------------------
+
+After its other checks the MBIST run stops all traffic and starts four more
+runs, each with one planted bit in every macro of one half of a checkerboard
+over slice s and macro m (data macros 0 to 7, tag macro 8). The four runs are
+listed below.
+
+=====  ==============  ========  ===========================
+Run    Macros          Stuck at  Bit
+=====  ==============  ========  ===========================
+1      s + m even      0         (7s + 13m) mod 64
+2      s + m odd       0         (7s + 13m + 31) mod 64
+3      s + m even      1         (7s + 13m) mod 64
+4      s + m odd       1         (7s + 13m + 31) mod 64
+=====  ==============  ========  ===========================
+
+MBIST_STATUS must read done with a fail flag for exactly the planted macros.
+A stuck-at-0 bit fails only the reads of all ones and a stuck-at-1 bit only
+those of all zeros, so each engine's compare of each macro is seen to fail
+once on each background, and each flag is seen clear in two runs in which its
+neighbours fail. The ``+mbist_fault`` run reaches one macro of one slice only
+and cannot do this.
 
 5 Readings of the specification
 ===============================
@@ -301,8 +360,8 @@ Captured instruction                    bits 1..0 read 01, as IEEE 1149.1 requir
 ==================
 
 Each check was seen to fail on a bad input. Faults at the ports were made by a
-wrapper around a renamed copy of the top level, one fault inside the slice by
-a changed copy of its RTL, and expectation faults by scratch copies of the
+wrapper around a renamed copy of the top level, faults inside the slice by
+changed copies of its RTL, and expectation faults by scratch copies of the
 model and the bench. All copies stood outside the repository. The faults and
 the checks that reported them are listed below.
 
@@ -326,6 +385,8 @@ Check           Fault                                                     Run   
 ``release``     release expected three cycles after the write             streams       release
 ``overflow``    model never sets the flag                                 tracker       overflow
 ``overflow``    TDO inverted half of the time                             tracker       overflow, tap
+``overflow``    slice 6's tracker also takes entry 44 when a lower        tracker       overflow, release
+                group has a free entry
 ``hold``        ``hold_alu[5]`` inverted every 7 cycles                   config        hold, reset
 ``hold``        head-wait limit 31 in the tracker                         config        hold, coverage
 ``hold``        marks 65 to 127 left unclamped in the model               config        hold, coverage
@@ -353,6 +414,8 @@ Check           Fault                                                     Run   
 ``mbist``       planted fault not expected                                mbist_fault   mbist
 ``mbist``       TAP reset during a run left out                           mbist         mbist
 ``mbist``       run looked for only after ``tck`` restarts                mbist         mbist
+``mbist``       compare of slice 6's engine never valid                   mbist         mbist
+``mbist``       all-ones compare of macro 7 in slice 0 never failing      mbist         mbist
 ``x``           ``rel_valid[1]`` driven unknown every 500 cycles, in      streams       x
                 the four-state simulator
 ``halves``      halves expected two cycles apart                          streams       halves

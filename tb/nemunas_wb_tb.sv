@@ -175,6 +175,7 @@ module nemunas_wb_tb;
 
   longint     hold_run = 0;
   logic [10:0] keys[BANKS][$];
+  logic [71:0] planted_flags = '0;
   longint     hold_windows[$];
   longint     hold_window_lengths[$];
 
@@ -524,7 +525,7 @@ module nemunas_wb_tb;
     board.count("MBIST starts");
   endtask
 
-  // Fail bit named by +mbist_fault, or none
+  // Fail bits of +mbist_fault and of the faults planted at run time
   function automatic logic [72:0] expected_status();
     logic [72:0] status = 73'd1;
     int          slice = -1;
@@ -538,7 +539,30 @@ module nemunas_wb_tb;
     end
     if (fault.len() > 0 && (slice < 0 || macro < 0)) fail("stimulus", {"cannot read the macro from +mbist_fault=", fault});
     if (slice >= 0 && macro >= 0) status[1 + 9 * slice + macro] = 1'b1;
+    status[72:1] |= planted_flags;
     return status;
+  endfunction
+
+  function automatic string macro_target(int slice, int macro);
+    return $sformatf("u_slice_%0d,u_sram_%s", slice, (macro == 8) ? "tag" : $sformatf("d%0d", macro));
+  endfunction
+
+  // Planted faults in half of the 72 macros, on a checkerboard of slice and
+  // macro, one bit a macro at a place that moves with the macro
+  function automatic void plant_faults(int half, bit value);
+    for (int s = 0; s < BANKS; s++) begin
+      for (int m = 0; m < 9; m++) begin
+        if ((s + m) % 2 == half) begin
+          fakeregfile_fault_pkg::plant(macro_target(s, m), (7 * s + 13 * m + 31 * half) % 64, value);
+          planted_flags[9 * s + m] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void clear_faults();
+    fakeregfile_fault_pkg::clear();
+    planted_flags = '0;
   endfunction
 
   task automatic poll_mbist(input string when, input int polls = 8);
@@ -838,6 +862,52 @@ module nemunas_wb_tb;
     end
   endfunction
 
+  // Eight passes free one entry in every group of eight, at a place that
+  // moves with the group and the pass, and fill the holes again. A pick that
+  // also takes a hole above the lowest one leaves the last new register
+  // without an entry.
+  task automatic refill_holes(int full);
+    int groups = (full + 7) / 8;
+    for (int pass = 0; pass < 8; pass++) begin
+      int holes[BANKS];
+      for (int b = 0; b < BANKS; b++) begin
+        holes[b] = 0;
+        for (int g = 0; g < groups; g++) begin
+          int          entry = 8 * g + (g + pass) % 8;
+          logic [10:0] key;
+          int          found[$];
+          if (entry >= full) continue;
+          if (!model.entry_valid[b][entry]) begin
+            fail("stimulus", $sformatf("bank %0d: tracker entry %0d free before its pass", b, entry));
+            continue;
+          end
+          key = model.entry_key[b][entry];
+          found = keys[b].find_first_index(k) with (k == key);
+          if (found.size() == 0) begin
+            fail("stimulus", $sformatf("bank %0d: entry %0d holds an unknown key", b, entry));
+            continue;
+          end
+          keys[b].delete(found[0]);
+          send(load((b + g) % STREAMS, b, key, 1'b1));
+          holes[b]++;
+        end
+      end
+      wait_drained();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int h = 0; h < holes[b]; h++) begin
+          logic [10:0] key = open_key(b);
+          keys[b].push_back(key);
+          send(load((b + h) % STREAMS, b, key, 1'b0));
+        end
+      end
+      wait_drained();
+      for (int b = 0; b < BANKS; b++) begin
+        if (model.entries_in_use(b) != full) fail("stimulus", $sformatf("tracker of bank %0d not full after pass %0d", b, pass));
+      end
+    end
+    check_overflow("holes behind taken entries filled again");
+  endtask
+
   // Exactly N and N+1 outstanding registers a bank
   task automatic run_tracker();
     int          full = tracker_entries;
@@ -851,6 +921,7 @@ module nemunas_wb_tb;
       if (model.entries_in_use(b) != full) fail("stimulus", $sformatf("tracker of bank %0d not filled", b));
     end
     check_overflow("N first halves on every bank");
+    refill_holes(full);
     for (int b = 0; b < BANKS; b++) shuffle(b);
     send_halves(1'b1, 0, part);
     wait_drained();
@@ -1059,6 +1130,19 @@ module nemunas_wb_tb;
         if (status !== '0) fail("mbist", $sformatf("MBIST_STATUS %h after trst_n during a run", status));
       end
       board.mbist_busy = 0;
+
+      // Stuck-at-0 and stuck-at-1 bits in every macro, with traffic off so
+      // that no load reads a faulty word
+      quiet();
+      for (int pass = 0; pass < 4; pass++) begin
+        bit value = pass >= 2;
+        plant_faults(pass % 2, value);
+        board.mbist_busy = 1;
+        start_mbist();
+        poll_mbist($sformatf("stuck-at-%0d bits in the macros of checkerboard half %0d", value, pass % 2));
+        board.mbist_busy = 0;
+        clear_faults();
+      end
     end
     wait_cycles(200);
     quiet();
