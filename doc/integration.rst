@@ -9,84 +9,332 @@ Nemunas-WB Integration Notes
 1 Block
 =======
 
-``nemunas_wb`` is one hard block a streaming multiprocessor. It contains
-eight copies of the hardened partition ``wb_slice``, four in R0 (north row)
-and four mirrored about the x axis (south row), and 72 ``fakeregfile_64x64``
-macros. The ports, registers and ordering rules are defined in *Nemunas-WB
-Interface*; this document gives what the SM around the block must provide.
+``nemunas_wb`` is one hard block of a streaming multiprocessor, 535.464 by
+203.580 um in ASAP7, clocked at 1.0 GHz. It contains eight copies of the
+hardened partition ``wb_slice``, four in R0 (north row) and four mirrored
+about the x axis (south row), and 72 ``fakeregfile_64x64`` macros, nine in
+each slice. The ports, registers and ordering rules are defined in
+*Nemunas-WB Interface*. This document gives the views that chip integration
+takes and what the SM around the block must provide.
 
-2 Schedulers
-============
+The block is not signed off. Its layout meets setup and hold in every mode
+at SS and FF, and the items that remain open are listed in section 8.
 
-The sub-core schedulers must keep the three interface rules of the
-specification (*Nemunas-WB Load-Return Writeback Stage*, section 2): each half
-of a register in exactly one fragment, mask 0 for a half without active lanes;
-at most 96 registers outstanding on one bank; no ALU result and load
-outstanding to one bank address. A scheduler stops issuing ALU results to a
-bank in the cycle after it sees that bank's ``hold_alu`` high. Results already
-issued are still written, so the ALU pipeline's depth ahead of the block does
-not matter to the block.
-
-3 Clocks and resets
-===================
-
-The clocks and resets are listed below.
-
-===========  =========================================================
-Signal       Requirement
-===========  =========================================================
-``clk``      1.0 GHz in mission and at-speed test, 100 MHz in scan
-             shift; the block's tree is balanced to its own registers
-``tck``      at most 50 MHz, asynchronous to ``clk``; may stop
-``rst_n``    asynchronous assertion, held low at least 6 ``clk`` cycles;
-             synchronized inside
-``trst_n``   asynchronous; resets the TAP with ``tck`` stopped
-===========  =========================================================
-
-The cycle counts of a core reset (edges E+5, R+5 and R+6) are given in the
-specification, section 5.3. A transfer accepted in the first five edges after
-``rst_n`` falls is discarded.
-
-4 Test
-======
-
-In scan mode ``test_mode`` is high, ``scan_en`` selects shift, and the TAP's
-registers are clocked from ``clk``. There are 136 chains: chain 16b+k is slice
-b's chain k, and chains 128 to 135 are the top's. The chain description
-(lengths, order, lockup latches) is written by the layout flow with each
-netlist. MBIST is run through the TAP: load the instruction MBIST_START (1000),
-shift 1 and pass Update-DR, wait about 2 us, then load MBIST_STATUS (1001) and
-read 73 bits; bit 0 is done and bit 1+9s+m is the fail flag of slice s, macro
-m. Functional traffic stops during the run and resumes with empty buffers.
-
-5 Physical
-==========
-
-Return streams, the scan inputs, ``scan_en``, ``test_mode``, ``clk`` and
-``rst_n`` are on the west edge; releases, ``hold_alu``, the TAP and the scan
-outputs on the east edge; ALU and bank ports of slices 0 to 3 on the north
-edge and of 4 to 7 on the south edge, in lane order over their slice. The
-block routes signals up to M7 and uses M8 and M9 for its power mesh, which
-expects bumps at 50 um pitch with VDD and VSS in a checkerboard.
-
-6 Hand-off views
+2 Hand-off views
 ================
 
-The layout flow writes the views below under ``build/``. The slice's views are
-in ``build/wb_slice/views``; those of the top follow its routing.
+2.1 Files
+---------
 
-=====================  ====================================================
-View                   Content
-=====================  ====================================================
-GDS                    merged layout; the macros are abstract cells
-LEF                    abstract for placement and routing
-Liberty                timing model at SS, TT and FF, each from a session
-                       of its own and an SDC without driving cells
-Netlist                the final Verilog netlist
-SPEF                   parasitics extracted from the final layout
-SDC                    the constraints of each mode under ``constraints/``
-=====================  ====================================================
+``make handoff`` collects the views of both levels from the routed
+databases, ``build/handoff/nemunas_wb`` for the top and
+``build/handoff/wb_slice`` for the slice, and lists every file with its
+SHA-256 in ``SHA256SUMS``. The files of the top are listed below. The slice's
+folder holds the same set under its own name.
 
-Every timing figure that involves the macros rests on their typical view,
-scaled for SS and FF by the ratios measured on the kit's standard cells, and
-is an estimate; so is every power and IR figure, which takes 1.2 mW a macro.
+=========================  ===================================================
+File                       Content
+=========================  ===================================================
+``nemunas_wb.gds``         layout, merged with the slices' GDS, with the
+                           macros as empty cells, since the kit has no
+                           layout for them
+``nemunas_wb.lef``         abstract: pins and an obstruction over the whole
+                           outline on every layer from M1 to M9
+``nemunas_wb_ss.lib``      timing model at SS (0.63 V, 100 C)
+``nemunas_wb_tt.lib``      timing model at TT
+``nemunas_wb_ff.lib``      timing model at FF
+``nemunas_wb.v``           routed netlist without well taps, in which the
+                           slices are instances of ``wb_slice``
+``nemunas_wb.spef``        parasitics of the routed top, for every corner
+``sdc/``                   constraints of the modes func, mbist, shift,
+                           capture and tap, the files they source, and
+                           ``views.sdc``, from which the models were written
+=========================  ===================================================
+
+The kit has one set of extraction rules, so the flow extracts the routed
+wires once and the one SPEF serves SS, TT and FF. Sign-off likewise extracts
+one set for ASAP7. The mode SDCs are read from the repository's root and
+source sign-off's helper ``/opt/signoff/sdc.tcl`` for their port budgets.
+
+2.2 Timing models
+-----------------
+
+Each model is written in a session of its own from the routed database and
+its SPEF, in func mode (``test_mode`` 0, ``scan_en`` 0, MBIST idle), with the
+slices read as their own models. One corner a session keeps the fast model
+from taking the slow clock-to-output. The views' SDC holds off the
+``BUFx4_ASAP7_75t_L`` drivers that the mode SDCs put on every input, the
+clock included, so that no arc counts a driver. With the layout tool's
+timer the models came out byte-identical with and without the drivers (SS,
+both levels).
+
+The checks at the inputs carry the block's 5% early and late derates. The
+clock-to-output arcs are nominal, and take the chip's own derate. Both were
+seen in a timing session of the routed top at FF, on two inputs and three
+outputs. Clock uncertainty is not in the models. ``rst_n`` and ``trst_n``
+have setup arcs only, because their paths are bounded by ``set_max_delay``
+without a hold check, and ``test_mode`` and ``scan_en`` have none, being held
+by case analysis.
+
+2.3 Checks
+----------
+
+``make handoff-check`` compares the top's views with the layout they came
+from. The abstract's outline, every pin (name, direction, use, layer and
+box) and the cover of every routed shape of the DEF by an obstruction or a
+pin are compared exactly, to the database unit. Each corner's model is
+compared with the port slacks of a sign-off run on the same layout, in func
+mode. Each port's setup slack, less what the model predicts, gives the late
+clock arrival of the register that sign-off counts the port budgets from,
+and each hold slack gives its early arrival. Every port must lie within the
+spread of the registers' clock arrivals that sign-off lists for that clock
+and corner, and the mean of late and early must meet sign-off's own figure
+within the same tolerance.
+
+The tolerance has two reasons. Sign-off counts every budget from one
+reference register and credits the clock tree that it shares with the
+port's own register, while the model counts from the clock pin to each
+port's register, and the difference lies within the registers' spread. The
+flow's extraction also differs from sign-off's: with sign-off's own SPEF, a
+model at FF met sign-off within 1 ps on every input, against 9.3 ps with the
+flow's SPEF. The long ``scan_out`` and ``hold_alu`` nets to the east edge
+differ most.
+
+The results are listed below, from ``make handoff-check`` at commit
+``42e0122`` on the routed top of commit ``f0e09d1`` and the sign-off run
+``signoff run signoff/nemunas_wb.toml --only slack -j 4 --out
+build/signoff/handoff_slack`` on the same layout. The worst column gives the
+largest difference of any port from the others.
+
+=========  =========  ==========================  =========  =========  ========
+Corner     Clock      Reference register, late    Sign-off   Worst      Spread
+                      and early (ps)              mean (ps)  port (ps)  (ps)
+=========  =========  ==========================  =========  =========  ========
+SS         clk        395.3, 339.8                365.6      +20.2      45.1
+TT         clk        302.6, 261.0                280.4      +13.9      33.4
+FF         clk        250.2, 217.0                232.6      +10.6      26.3
+SS         tck        169.7, 149.2                170.4      +24.9      79.4
+TT         tck        120.5, 107.7                122.5      +18.8      59.4
+FF         tck        93.0, 89.6                  95.2       +15.1      47.3
+=========  =========  ==========================  =========  =========  ========
+
+The abstract check passed on 10,711 pins with 12,917 shapes and on every
+routed shape of M1 to M9. 10,702 ports were compared at each corner. ``rst_n``
+and ``trst_n`` are bounded paths and ``scan_out[135]`` crosses from ``tck``
+to ``clk`` under ``set_max_delay``, so sign-off gives them no port slack.
+
+``make handoff-check-planted`` runs both checks on copies with one fault
+each, and passes only when both fail::
+
+   check_views: abstract nemunas_wb.lef: pin alu_addr[0]: 1 DEF shapes missing,
+     first M3 (88.488 203.180 88.506 203.580); 1 LEF shapes not in the DEF,
+     first M3 (88.524 203.180 88.542 203.580)
+   check_views: FAIL abstract nemunas_wb.lef: 1 faults
+   check_views: timing nemunas_wb_ss.lib: clk hold output hold_alu[0]: +87.0 ps
+     from the others (sign-off slack 323.5 ps, tolerance 45.1 ps)
+   check_views: FAIL timing nemunas_wb_ss.lib: 1 faults
+
+The check does not see a shift that moves every arc of one clock by less
+than the spread, and it times func mode only, whose constraints the models
+take.
+
+3 Physical
+==========
+
+3.1 Outline and pins
+--------------------
+
+The outline is 535.464 by 203.580 um with its origin at the lower left. The
+block routes signals on M1 to M7 and carries power on M8 and M9. Every signal
+pin is 0.4 um deep at the outline. The ports by edge are listed below, with
+the span that their pins cover along the edge.
+
+=======  ==============================================  =========  ====================
+Edge     Ports                                           Layers     Span (um)
+=======  ==============================================  =========  ====================
+West     ``ret_*`` (three streams)                       M4, M6     y 9.2 to 194.4
+West     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``  M4, M6     y 102.1 to 102.4
+West     ``scan_in``                                     M4, M6     y 2.1 to 201.5
+East     ``rel_*``, ``hold_alu``                         M4, M6     y 49.8 to 153.7
+East     ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  M4, M6     y 100.3 to 103.3
+East     ``scan_out``                                    M4, M6     y 2.4 to 201.2
+North    ``alu_*``, ``bank_*`` of slices 0 to 3          M3, M5     x 32.0 to 520.7
+South    ``alu_*``, ``bank_*`` of slices 4 to 7          M3, M5     x 32.0 to 520.7
+=======  ==============================================  =========  ====================
+
+The pins of a slice's ALU and bank ports stand over that slice in lane
+order, west to east, in both rows. Pin widths are 0.018 um on M3, 0.024 um
+on M4 and M5, and 0.032 um on M6.
+
+3.2 Power grid and bumps
+------------------------
+
+VDD and VSS enter on M9. The block's M9 straps are 2 um wide and run the
+full height, VDD at x = 15.5 + 25k um (21 straps) and VSS at x = 3.0 + 25k um
+(22 straps). Both nets also have pins where the M8 straps, the M1 and M2
+rails and some M6 straps meet the outline. The grid assumes the bump pattern
+below, which sign-off's drop analysis takes as its sources.
+
+==========================  ===================================================
+Item                        Value
+==========================  ===================================================
+Array                       11 columns from x = 21.75 um, 4 rows from
+                            y = 26.79 um, at 50 um pitch, 44 bumps
+Nets                        22 bumps each, in a checkerboard with VDD at
+                            (21.75, 26.79)
+Pad                         16 um, each centre 6.25 um from a VDD and a VSS
+                            M9 strap, so that it covers a strap of its net
+Feed points                 three on that strap under the pad, 6 um apart
+==========================  ===================================================
+
+With these bumps the static drop is 3.50% on VDD and 4.01% on VSS, against a
+budget of 1.8% in the top (section 8). Those figures are estimates, since
+each macro counts as 1.2 mW.
+
+4 Clocks
+========
+
+The clocks and their insertion delay are listed below. The insertion delay
+is the model's clock-tree path from the clock pin to the registers, at 0 ps
+input transition (the models' ``min_clock_tree_path`` and
+``max_clock_tree_path``).
+
+=======  ==========================================  ===========  ===========  ===========
+Clock    Requirement                                 SS (ps)      TT (ps)      FF (ps)
+=======  ==========================================  ===========  ===========  ===========
+``clk``  1.0 GHz in mission, MBIST and capture,      306 to 385   235 to 291   194 to 242
+         100 MHz in scan shift
+``tck``  at most 50 MHz, asynchronous to ``clk``,    118 to 176   85 to 126    65 to 99
+         may stop
+=======  ==========================================  ===========  ===========  ===========
+
+The port budgets of the block count from the mean clock arrival at its own
+registers, which sign-off puts at 365.6 ps at SS, 280.4 ps at TT and 232.6 ps
+at FF behind the ``clk`` pin (run ``build/signoff/handoff_slack``). The
+chip's clock tree must therefore reach the ``clk`` pin that much ahead of the
+registers that talk to the block for the budgets of *Nemunas-WB Load-Return
+Writeback Stage*, section 8.1, to hold. The clock tree reaches the slices'
+clock pins early by their own insertion delay. After clock tree synthesis
+the tree of ``clk`` had 5,662 sinks, 279 buffers and 13 levels, with 229.0
+to 411.5 ps to its sinks and a largest slew of 57.8 ps at a register. The
+stage's latency report, with SS and FF loaded together on estimated wires,
+gave 207.2 to 431.5 ps (``build/nemunas_wb/6_1_cts.log`` and
+``6_1_latency.rpt`` of the build that the views came from). Among the
+registers themselves, sign-off's arrivals at SS lie within 45.1 ps.
+
+``tdo`` changes on the falling edge of ``tck``. While ``test_mode`` is high,
+a clock mux inside the block clocks the ``tck`` domain from ``clk``.
+
+5 Reset
+=======
+
+``rst_n`` resets the ``clk`` domain. It may fall at any time, must stay low
+for at least 6 ``clk`` cycles, and is released through a two-stage
+synchronizer and a two-stage pipeline inside. The sequence is listed below.
+E is the first ``clk`` edge that samples ``rst_n`` low and R the first that
+samples it high again.
+
+=====================  ======================================================
+Edge                   Event
+=====================  ======================================================
+E to E+4               transfers may still be accepted, and one that has not
+                       reached the bank port by E+4 is lost
+E+5 until R+5          every ``ret_*_ready`` low, ``hold_alu`` high, no bank
+                       write, release or credit, ALU inputs ignored
+R+5                    first ALU result sampled
+R+6                    first fragment accepted
+=====================  ======================================================
+
+``rst_n`` leaves the TAP, its instruction and the MBIST results alone.
+``trst_n`` resets the TAP and every ``tck`` register asynchronously, with
+``tck`` running or stopped, and leaves the ``clk`` domain alone. ``tms`` must
+be high while ``trst_n`` rises. ``test_mode`` and ``scan_en`` must be low in
+mission.
+
+6 Schedulers
+============
+
+The sub-core schedulers must keep the rules below, from *Nemunas-WB
+Load-Return Writeback Stage*, section 2, and *Nemunas-WB Interface*,
+section 5.
+
+==================  ==========================================================
+Rule                Requirement
+==================  ==========================================================
+Halves              each half of a destination register arrives in exactly
+                    one fragment, and a half without active lanes is sent
+                    with mask 0
+Tracker             at most 96 registers outstanding on one bank, from the
+                    first half entering the block until its release
+Ordering            never an ALU result and a load outstanding to one bank
+                    address at once
+Hold                no ALU result issued to bank b from the cycle after
+                    ``hold_alu[b]`` is seen high (results already issued
+                    are still written)
+==================  ==========================================================
+
+A register is released on ``rel_*`` two cycles after the bank write that
+completes it. A register beyond the tracker's 96 entries is still written but
+never released, and sets that slice's sticky overflow flag, which the TAP
+reads with the instruction OVERFLOW and only a core reset clears.
+
+``hold_alu[b]`` rises in the cycle after slice b's buffer reaches its
+high-water mark, or after 32 cycles without a buffer read while the buffer
+holds an entry. The mark is 48 of 64 entries after reset. A configuration
+packet (``ext`` = 7 on the fill stream) sets each slice's mark from 1 to 64
+and the aging limit of the router. The buffer never overflows, since the
+router launches only against the slice's credits.
+
+7 Test
+======
+
+Scan has 136 chains (chain 16b+k is slice b's chain k, chains 128 to 135
+are the top's), shifted at 100 MHz on ``clk`` with ``test_mode`` high. The
+test setup, the chain description and the states of both resets during shift
+and capture are given in *Nemunas-WB Scan Test*. March C- on all 72 macros
+runs from the TAP, and its instructions, run length and result bits are given
+in *Nemunas-WB Memory BIST*. Functional traffic stops during an MBIST run and
+resumes with empty buffers.
+
+8 Known limits
+==============
+
+The limits that remain open are listed below, each with its figure and the
+run that made it. A figure that rests on the macro power estimate (1.2 mW a
+macro) or on the macro's typical-only timing view, scaled to SS and FF, is an
+estimate.
+
+==========================  ===========================================  ==========================================
+Limit                       Figure                                       Run
+==========================  ===========================================  ==========================================
+Static drop (estimate)      VDD 3.50%, VSS 4.01% against 1.8%, worst     sign-off ``--only ir``, layout of commit
+                            at the spine's south edge and in the west    ``5a8688d``
+                            head
+Slew                        0.3227 ns at ``load_slew312490/A`` and       sign-off ``--only electrical``, layout of
+                            0.3226 ns at ``max_cap197686/A`` against     commit ``5a8688d``
+                            0.32 ns, every mode at SS
+Flat timing                 setup -16.5 ps at SS on ``hold_alu[0]``,     ``make flat-top``, layout of commit
+                            hold -1.5 ps at FF from ``scan_in[71]``,     ``ab19d5f``
+                            when the slices' netlists and SPEF are
+                            linked in
+Sign-off audits             clocks, sdc, constrained and exceptions do   whole sign-off at commit ``ab19d5f``,
+                            not finish, at about 4.5 s a port, some 13   stopped after two hours
+                            hours a mode for 10,703 ports
+TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
+                            21 ps (SS) more pessimistic than sign-off,   ``42e0122``, against the ``tms`` paths
+                            against 14.4 ns of slack                     of ``build/signoff/handoff_slack``
+Outline                     the M9 straps and the abstract's             routed DEF and abstract of commit
+                            obstructions reach 9 nm beyond the north     ``f0e09d1``
+                            and south edges
+Macros                      no layout, so they are in neither DRC nor    whole sign-off at commit ``ab19d5f``
+                            LVS, and timing through them is an
+                            estimate
+Antennas                    not judged, since the kit's LEF has no       whole sign-off at commit ``ab19d5f``
+                            antenna rules, and the abstract carries no
+                            antenna values
+==========================  ===========================================  ==========================================
+
+The flat-timing misses are port paths. Linked flat, the port budgets count
+from the mean arrival of every register, the slices' included, which lies
+later than the mean of the top's own registers that sign-off uses with the
+slices' models.
