@@ -110,6 +110,10 @@ during the run (300 core cycles after the slices' start), as soon as all
 slices show done (before the status copy), or after the status read that
 saw done, which is then read again.
 
+Both MBIST targets were run again at ``d0097c7``, after the bench's macro
+model had changed (``e88477e``), with the same reports (``mbist-slice`` 16 s,
+``mbist-top`` 243 s).
+
 The clean run measured 8 core cycles from the ``tck`` edge that sets the
 request to ``mbist_en`` at the slices, and 647 cycles of ``mbist_en`` high.
 Lines of the report::
