@@ -85,7 +85,10 @@ scan_fault_names  = $(shell awk -F, '$$2 == "$(1)" {print $$1}' $(SCAN_FAULT_CAS
 
 scan-faults: scan-faults-slice scan-faults-top
 scan-faults-slice: $(addprefix scan-fault-slice-,$(call scan_fault_names,slice))
+	@[ -n "$(call scan_fault_names,slice)" ] || { echo "scan faults: no slice case in $(SCAN_FAULT_CASES)"; exit 1; }
+
 scan-faults-top: $(addprefix scan-fault-top-,$(call scan_fault_names,top))
+	@[ -n "$(call scan_fault_names,top)" ] || { echo "scan faults: no top case in $(SCAN_FAULT_CASES)"; exit 1; }
 
 scan-fault-slice-%: $(CHECK_CELLS) FORCE
 	$(call check_inputs,$(CHECK_SLICE_NETLIST) $(CHECK_SLICE_STITCH_LOG))
