@@ -428,35 +428,85 @@ Check           Fault                                                     Run   
 7 Results
 =========
 
-The runs on the RTL are listed below. Verilator built the bench as the
-sign-off does (``--x-initial unique``, ``-O1``), and its time is the CPU time
-that Verilator reports. The four-state simulator ran each run on one
-thread, and the column headed Other gives its wall time.
+The runs on the RTL at commit 229c31a are listed below. Verilator built the
+bench as the sign-off does (``--x-initial unique``, ``-O1``), and its time is
+the CPU time that Verilator reports. The four-state simulator ran each run on
+one thread, and the column headed Other gives its wall time, compilation
+included. The machine was shared with layout runs, so the times of the
+unchanged runs are up to twice those measured before on a quieter machine.
 
 ======================================================  ======  =========  ======  ======
 Run                                                     Edges   Verilator  Other   Result
 ======================================================  ======  =========  ======  ======
-``+test=streams``                                       1,149   0.05 s     0.74 s  pass
-``+test=aging``                                         2,233   0.09 s     0.80 s  pass
-``+test=alu``                                           1,372   0.08 s     0.82 s  pass
-``+test=config``                                        1,105   0.05 s     0.65 s  pass
-``+test=tracker +tracker_entries=96``                   5,710   0.19 s     0.76 s  pass
-``+test=reset``                                         9,298   0.55 s     1.46 s  pass
-``+test=mbist``                                         24,805  1.55 s     2.31 s  pass
-``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  13,318  0.76 s     1.47 s  pass
-``+test=throughput``                                    2,458   0.16 s     1.03 s  pass
-``+test=workload``                                      3,088   0.22 s     0.85 s  pass
-``+test=random +seed=7``                                1,575   0.06 s     0.59 s  pass
+``+test=streams``                                       1,149   0.11 s     1.07 s  pass
+``+test=aging``                                         2,233   0.23 s     0.87 s  pass
+``+test=alu``                                           1,372   0.13 s     1.26 s  pass
+``+test=config``                                        1,105   0.09 s     0.84 s  pass
+``+test=tracker +tracker_entries=96``                   7,130   0.58 s     1.25 s  pass
+``+test=reset``                                         9,298   0.96 s     2.18 s  pass
+``+test=mbist``                                         40,183  3.32 s     4.30 s  pass
+``+test=mbist_fault +mbist_fault=u_slice_3,u_sram_d5``  13,318  1.28 s     3.41 s  pass
+``+test=throughput``                                    2,458   0.28 s     1.41 s  pass
+``+test=workload``                                      3,088   0.37 s     1.38 s  pass
+``+test=random +seed=7``                                1,575   0.18 s     1.81 s  pass
 ======================================================  ======  =========  ======  ======
 
-The eleven runs take 3.8 s of CPU time together in Verilator. The throughput
+The eleven runs take 7.5 s of CPU time together in Verilator. The throughput
 run prints ``FIGURE fragments_per_cycle 2.636``, and seeds 1 to 25 of it gave
-2.578 to 2.651. Other seeds of every run passed, as did every run from random
-starts and from all ones (``+verilator+rand+reset+2`` and ``+1``). Together
-the runs reach 98.8% of the RTL's lines and 97.9% of its branches. The
-branches left are the scan-enable paths of the TAP, the test clock select and
-an unreachable state of MBIST control. The sign-off's mutant check caught 28
-of 30 drawn mutants and 20 of 20 in control logic. The two survivors are a
-reset value in the compare pipeline of one slice's MBIST engine and one term
-of the tracker's free-entry pick, neither of which changed any port in these
-runs.
+2.578 to 2.651. The tracker, MBIST and MBIST fault runs also passed with seeds
+2 to 5, from three random starts (``+verilator+rand+reset+2``) and from all
+ones (``+1``). The other eight runs did not change. Before the tracker holes
+and the planted faults were added, every run passed with other seeds and from
+the same starts, and the runs reached 98.8% of the RTL's lines and 97.9% of
+its branches. The branches left were the scan-enable paths of the TAP, the
+test clock select and an unreachable state of MBIST control. The coverage
+check was not run again.
+
+7.1 Mutants
+-----------
+
+The sign-off's mutant check was run alone on each level at commit 229c31a.
+Its figures are listed below beside those of the previous runs.
+
+======  ====================================  =======  ========  ========
+Level   Run folder                            Commit   All       Control
+======  ====================================  =======  ========  ========
+slice   ``build/signoff/wb_slice``            earlier  29 of 30  20 of 20
+slice   ``build/signoff/mut_faults_slice``    229c31a  30 of 30  20 of 20
+top     ``build/signoff/nemunas_wb``          earlier  28 of 30  20 of 20
+top     ``build/signoff/mut_faults_top``      229c31a  30 of 30  20 of 20
+======  ====================================  =======  ========  ========
+
+The three survivors of the previous runs are listed below with the run that
+now catches each. None of them is equivalent.
+
+=====  =======================================================  ==========
+Level  Mutant                                                   Caught by
+=====  =======================================================  ==========
+top    ``wb_tracker.sv`` line 117: ``group_first[5]`` stuck at  tracker
+       1 in the pick of entry 44 of slice 6
+top    ``wb_mbist_engine.sv`` line 108: ``compare_valid`` of    mbist
+       slice 6 held at 0
+slice  ``wb_mbist_engine.sv`` line 124: the AND reduction of    mbist
+       macro 7 of slice 0 stuck at 1, so a read of all ones
+       never fails
+=====  =======================================================  ==========
+
+The tracker mutant also allocates entry 44 when entries 40 to 43 are taken,
+44 is free and a lower group has a free entry. The duplicate holds the same
+key and leaves at the same release, so it shows only as one entry fewer, and
+neither the fill from empty nor the random releases made that state. The two
+MBIST mutants change MBIST_STATUS only when a macro returns a wrong bit. The
+only fault planted before was the stuck-at-1 bit of ``+mbist_fault``, in
+slice 3, which no compare of slice 6 reads and which fails only reads of all
+zeros.
+
+Each mutant was also rebuilt in a scratch copy of the RTL, where it sits
+behind a parameter that only its own slice sets. All eleven runs pass on the
+RTL. On the copies, the tracker run fails with OVERFLOW reading ``01000000``
+and a missing release on bank 6, and the MBIST run fails in its planted-fault
+runs with the fail flags of slice 6, or with the flag of macro 7 in slice 0.
+The four-state simulator gave the same failures in those runs. A further copy
+took the same stuck-at-1 at one entry chosen by a plusarg. The tracker run
+failed for each of entries 8 to 95 and passed for entries 0 to 7, where the
+mutant is equivalent because no group lies below group 0.
