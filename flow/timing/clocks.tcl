@@ -83,7 +83,7 @@ proc note {text} {
 }
 
 proc judge {item ok text} {
-    note [format "%-28s %-4s %s" $item [expr {$ok ? "pass" : "MISS"}] $text]
+    note [format "%-32s %-4s %s" $item [expr {$ok ? "pass" : "MISS"}] $text]
     if {!$ok} {
         lappend ::misses $item
     }
@@ -193,17 +193,21 @@ foreach clock [all_clocks] {
         }
     }
     set propagated [get_property $clock is_propagated]
+    if {!$reached} {
+        note "tree/$mode/$name: $name reaches no register clock pin in this mode"
+        continue
+    }
     if {[llength $depths]} {
         set span "[tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths] buffers"
     } else {
         set span "no buffered pin"
     }
-    judge tree/$name [expr {$propagated && $reached > 0 && ![llength $bad]}] \
+    judge tree/$mode/$name [expr {$propagated && ![llength $bad]}] \
         "$reached clock pins from port $port, $span, propagated $propagated, [llength $bad] not buffered or not reached[expr {[llength $bad] ? ": [lrange $bad 0 4]" : ""}]"
 }
 
 set unclocked [lmap pin $clock_pins { if {[llength [get_property $pin clocks]]} continue; get_full_name $pin }]
-judge tree/unclocked [expr {![llength $unclocked]}] \
+judge tree/$mode/unclocked [expr {![llength $unclocked]}] \
     "[llength $unclocked] of [llength $clock_pins] register clock pins reached by no clock[expr {[llength $unclocked] ? ": [lrange $unclocked 0 4]" : ""}]"
 
 # ----------------------------------------------------------------------------
@@ -229,16 +233,18 @@ if {$corner eq $slew_corner} {
             set worst_pin [get_full_name $pin]
         }
     }
-    judge slew/$corner [expr {$counted > 0 && $over == 0}] \
+    judge slew/$mode/$corner [expr {$counted > 0 && $over == 0}] \
         [format "%.1f ps (at most %s) at %s, %d of %d pins over" $worst $slew_limit $worst_pin $over $counted]
 }
 
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# A data port belongs to the clocks of its delays. The registers that its
-# paths start or end at must lie within the bound of the clock's mean
-# arrival, which counts every rising-edge register but macros and gates.
+# Registers that capture from an input port, or launch to an output port,
+# on a path that a port delay times. Paths under set_max_delay count from no
+# clock edge, so they and their registers are left out. Each register must
+# lie within the bound of its clock's mean arrival, which counts every
+# rising-edge register but macros and clock gates.
 
 proc register_clock_pins {pins} {
     set found [dict create]
@@ -257,6 +263,29 @@ proc register_clock_pins {pins} {
     return $found
 }
 
+# One search from every input, one to every output
+set captured {}
+foreach end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+        -group_path_count 10000000 -endpoint_path_count 1] {
+    if {![$end is_path_delay]} {
+        lappend captured [get_property $end endpoint]
+    }
+}
+set clocked_outputs {}
+foreach end [find_timing_paths -path_delay max -to [all_outputs] \
+        -group_path_count 10000000 -endpoint_path_count 1] {
+    if {![$end is_path_delay]} {
+        lappend clocked_outputs [get_property $end endpoint]
+    }
+}
+set port_registers [register_clock_pins $captured]
+if {[llength $clocked_outputs]} {
+    set port_registers [dict merge $port_registers \
+        [register_clock_pins [get_fanin -to $clocked_outputs -startpoints_only -trace_arcs enabled]]]
+}
+judge ports/$mode/$corner [expr {[dict size $port_registers] > 0}] \
+    "[llength $captured] register inputs timed from input ports, [llength $clocked_outputs] output ports timed, [dict size $port_registers] port registers"
+
 foreach clock [all_clocks] {
     if {[get_property $clock is_virtual]} {
         continue
@@ -265,10 +294,11 @@ foreach clock [all_clocks] {
     set period [get_property $clock period]
     set bound [tcl::mathfunc::max [expr {$skew_share * $period}] $skew_floor]
 
-    set inputs [lmap port [all_inputs -no_clocks] { if {$name ni [names [get_property $port clock_domains]]} continue; set port }]
-    set outputs [lmap port [all_outputs] { if {$name ni [names [get_property $port clock_domains]]} continue; set port }]
-    if {![llength $inputs] && ![llength $outputs]} {
-        note "ports/$corner/$name: no port is timed against $name"
+    set registers [dict filter $port_registers script {label pin} {
+        expr {$name in [names [get_property $pin clocks]]}
+    }]
+    if {![dict size $registers]} {
+        note "ports/$mode/$corner/$name: no port register of $name"
         continue
     }
 
@@ -285,7 +315,7 @@ foreach clock [all_clocks] {
         }
     }
     if {!$sinks} {
-        judge ports/$corner/$name 0 "no register of $name has an arrival"
+        judge ports/$mode/$corner/$name 0 "no register of $name has an arrival"
         continue
     }
     set mean [expr {$total / $sinks}]
@@ -297,14 +327,6 @@ foreach clock [all_clocks] {
         dict set falling [get_full_name $pin] 1
     }
 
-    set registers [dict create]
-    if {[llength $inputs]} {
-        set registers [register_clock_pins [get_fanout -from $inputs -endpoints_only -trace_arcs enabled]]
-    }
-    if {[llength $outputs]} {
-        set registers [dict merge $registers [register_clock_pins [get_fanin -to $outputs -startpoints_only -trace_arcs enabled]]]
-    }
-
     set worst 0.0
     set worst_pin ""
     set worst_time ""
@@ -312,9 +334,6 @@ foreach clock [all_clocks] {
     set judged 0
     set missing {}
     dict for {label pin} $registers {
-        if {$name ni [names [get_property $pin clocks]]} {
-            continue
-        }
         set time [arrival $pin]
         if {$time eq ""} {
             lappend missing $label
@@ -334,7 +353,7 @@ foreach clock [all_clocks] {
             set worst_time $time
         }
     }
-    judge ports/$corner/$name [expr {$judged > 0 && $over == 0 && ![llength $missing]}] \
+    judge ports/$mode/$corner/$name [expr {$judged > 0 && $over == 0 && ![llength $missing]}] \
         [format "%.1f ps (at most %.1f) at %s, arrival %s, mean %.1f of %d registers; %d of %d port registers over, %d without arrival" \
             $worst $bound $worst_pin [expr {$worst_time eq "" ? "none" : [format %.1f $worst_time]}] $mean $sinks $over $judged [llength $missing]]
 }
@@ -342,7 +361,6 @@ foreach clock [all_clocks] {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-# An item with nothing to judge has already counted as a miss above.
 
 if {[llength $misses]} {
     note "FAIL: [join $misses {, }]"

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
 # rules.mk    own clock check of the routed top
 # ----------------------------------------------------------------------------
-# One timing session a corner. Every corner runs, and the target fails if
-# any of them misses or cannot run.
+# One timing session a mode and corner. Every session runs, and the target
+# fails if any of them misses or cannot run.
 
 CLOCKS_STAGE   ?= 6_final
-CLOCKS_MODE    ?= func
+CLOCKS_MODES   ?= func mbist shift capture tap
 CLOCKS_CORNERS ?= SS TT FF
 CLOCKS_DB      ?= build/nemunas_wb/$(CLOCKS_STAGE).odb
 CLOCKS_SPEF    ?= build/nemunas_wb/$(CLOCKS_STAGE).spef
-CLOCKS_BUILD   ?= $(CHECKS_BUILD)/clocks-top/$(CLOCKS_STAGE)/$(CLOCKS_MODE)
+CLOCKS_BUILD   ?= $(CHECKS_BUILD)/clocks-top/$(CLOCKS_STAGE)
 CLOCKS_CPUS    ?= 12-14
 
 # Limits of the sign-off clocks check on ASAP7 (its help on timing): clock
@@ -25,38 +25,45 @@ CLOCKS_SKEW_FLOOR  ?= 30
 # onto the port's net in the check's own session, to see the check fail
 CLOCKS_PLANT ?=
 
-.PHONY: clocks-top $(addprefix clocks-top-,$(CLOCKS_CORNERS))
+.PHONY: clocks-top clocks-top-one
 
 clocks-top:
 	$(call check_inputs,$(CLOCKS_DB) $(CLOCKS_SPEF) $(TOP_SLICE_FILES) $(MACRO_VIEWS))
 	@mkdir -p $(CLOCKS_BUILD)
 	@failed=""; \
-	for corner in $(CLOCKS_CORNERS); do \
-	  $(MAKE) --no-print-directory clocks-top-$$corner || failed="$$failed $$corner"; \
+	for mode in $(CLOCKS_MODES); do \
+	  for corner in $(CLOCKS_CORNERS); do \
+	    $(MAKE) --no-print-directory clocks-top-one CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner \
+	      || failed="$$failed $$mode/$$corner"; \
+	  done; \
 	done; \
-	cat $(foreach corner,$(CLOCKS_CORNERS),$(CLOCKS_BUILD)/$(corner).rpt) >$(CLOCKS_BUILD)/report.txt 2>/dev/null; \
-	if [ -n "$$failed" ]; then echo "clocks-top: failed at$$failed ($(CLOCKS_BUILD))"; exit 1; fi; \
-	echo "clocks-top: every corner passed ($(CLOCKS_BUILD)/report.txt)"
+	for mode in $(CLOCKS_MODES); do \
+	  for corner in $(CLOCKS_CORNERS); do \
+	    cat $(CLOCKS_BUILD)/$$mode/$$corner.rpt 2>/dev/null || echo "$$mode $$corner: no report"; \
+	  done; \
+	done >$(CLOCKS_BUILD)/report.txt; \
+	if [ -n "$$failed" ]; then echo "clocks-top: failed in$$failed ($(CLOCKS_BUILD)/report.txt)"; exit 1; fi; \
+	echo "clocks-top: every mode and corner passed ($(CLOCKS_BUILD)/report.txt)"
 
-clocks-top-%: export CLOCKS_BLOCK = nemunas_wb
-clocks-top-%: export CLOCKS_MODE := $(CLOCKS_MODE)
-clocks-top-%: export CLOCKS_SDC = constraints/nemunas_wb/$(CLOCKS_MODE).sdc
-clocks-top-%: export CLOCKS_CORNER = $*
-clocks-top-%: export CLOCKS_DB := $(CLOCKS_DB)
-clocks-top-%: export CLOCKS_SPEF := $(CLOCKS_SPEF)
-clocks-top-%: export CLOCKS_REPORT = $(CLOCKS_BUILD)/$*.rpt
-clocks-top-%: export CLOCKS_SLEW_CORNER := $(CLOCKS_SLEW_CORNER)
-clocks-top-%: export CLOCKS_SLEW_LIMIT := $(CLOCKS_SLEW_LIMIT)
-clocks-top-%: export CLOCKS_SKEW_SHARE := $(CLOCKS_SKEW_SHARE)
-clocks-top-%: export CLOCKS_SKEW_FLOOR := $(CLOCKS_SKEW_FLOOR)
-clocks-top-%: export CLOCKS_PLANT := $(CLOCKS_PLANT)
-clocks-top-%: export CLOCKS_BLOCK_LEFS := $(TOP_SLICE_LEF)
-clocks-top-%: export CLOCKS_BLOCK_LIBS_SS := $(call top_slice_lib,SS)
-clocks-top-%: export CLOCKS_BLOCK_LIBS_TT := $(call top_slice_lib,TT)
-clocks-top-%: export CLOCKS_BLOCK_LIBS_FF := $(call top_slice_lib,FF)
+clocks-top-one: export CLOCKS_BLOCK = nemunas_wb
+clocks-top-one: export CLOCKS_MODE := $(CLOCKS_MODE)
+clocks-top-one: export CLOCKS_SDC = constraints/nemunas_wb/$(CLOCKS_MODE).sdc
+clocks-top-one: export CLOCKS_CORNER := $(CLOCKS_CORNER)
+clocks-top-one: export CLOCKS_DB := $(CLOCKS_DB)
+clocks-top-one: export CLOCKS_SPEF := $(CLOCKS_SPEF)
+clocks-top-one: export CLOCKS_REPORT = $(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).rpt
+clocks-top-one: export CLOCKS_SLEW_CORNER := $(CLOCKS_SLEW_CORNER)
+clocks-top-one: export CLOCKS_SLEW_LIMIT := $(CLOCKS_SLEW_LIMIT)
+clocks-top-one: export CLOCKS_SKEW_SHARE := $(CLOCKS_SKEW_SHARE)
+clocks-top-one: export CLOCKS_SKEW_FLOOR := $(CLOCKS_SKEW_FLOOR)
+clocks-top-one: export CLOCKS_PLANT := $(CLOCKS_PLANT)
+clocks-top-one: export CLOCKS_BLOCK_LEFS := $(TOP_SLICE_LEF)
+clocks-top-one: export CLOCKS_BLOCK_LIBS_SS := $(call top_slice_lib,SS)
+clocks-top-one: export CLOCKS_BLOCK_LIBS_TT := $(call top_slice_lib,TT)
+clocks-top-one: export CLOCKS_BLOCK_LIBS_FF := $(call top_slice_lib,FF)
 
-$(addprefix clocks-top-,$(CLOCKS_CORNERS)): clocks-top-%:
-	@mkdir -p $(CLOCKS_BUILD)
+clocks-top-one:
+	@mkdir -p $(CLOCKS_BUILD)/$(CLOCKS_MODE)
 	@rm -f $(CLOCKS_REPORT)
-	$(call pnr,flow/timing/clocks.tcl,$(CLOCKS_BUILD)/$*.log,1,$(CLOCKS_CPUS))
-	@grep '^clocks:' $(CLOCKS_BUILD)/$*.log
+	$(call pnr,flow/timing/clocks.tcl,$(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).log,1,$(CLOCKS_CPUS))
+	@grep '^clocks:' $(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).log
