@@ -18,7 +18,9 @@ each slice. The ports, registers and ordering rules are defined in
 takes and what the SM around the block must provide.
 
 The block is not signed off. Its layout meets setup and hold in every mode
-at SS and FF, and the items that remain open are listed in section 8.
+at SS, TT and FF (sign-off's slack check, 99 of 99 items, worst setup slack
+0 ps and hold +1.8 ps, run ``build/signoff/handoff_slack`` at commit
+``f0e09d1``), and the items that remain open are listed in section 8.
 
 2 Hand-off views
 ================
@@ -103,8 +105,8 @@ differ most.
 The results are listed below, from ``make handoff-check`` at commit
 ``42e0122`` on the routed top of commit ``f0e09d1`` and the sign-off run
 ``signoff run signoff/nemunas_wb.toml --only slack -j 4 --out
-build/signoff/handoff_slack`` on the same layout. The worst column gives the
-largest difference of any port from the others.
+build/signoff/handoff_slack`` on the same layout, which took 70 minutes.
+The worst column gives the largest difference of any port from the others.
 
 =========  =========  ==========================  =========  =========  ========
 Corner     Clock      Reference register, late    Sign-off   Worst      Spread
