@@ -321,7 +321,8 @@ foreach clock [all_clocks] {
     set mean [expr {$total / $sinks}]
 
     # Falling-edge registers count from the falling edge, which the SDC's
-    # clocks put at half the period
+    # clocks put at half the period. The timer gives their arrival from that
+    # edge's time, so half a period comes off where the arrival holds it.
     set falling [dict create]
     foreach pin [all_registers -fall_clock $clock -clock_pins] {
         dict set falling [get_full_name $pin] 1
@@ -339,7 +340,7 @@ foreach clock [all_clocks] {
             lappend missing $label
             continue
         }
-        if {[dict exists $falling $label]} {
+        if {[dict exists $falling $label] && $time >= $period / 2.0} {
             set time [expr {$time - $period / 2.0}]
         }
         incr judged
