@@ -71,7 +71,7 @@ if {[info exists ::env(CLOCKS_PLANT)] && $::env(CLOCKS_PLANT) ne ""} {
 read_spef $spef_file
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Reporting and queries
 # ----------------------------------------------------------------------------
 
 set lines {}
