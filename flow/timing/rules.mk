@@ -67,3 +67,32 @@ clocks-top-one:
 	@rm -f $(CLOCKS_REPORT)
 	$(call pnr,flow/timing/clocks.tcl,$(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).log,1,$(CLOCKS_CPUS))
 	@grep '^clocks:' $(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).log
+
+# ----------------------------------------------------------------------------
+# Price of port searches
+# ----------------------------------------------------------------------------
+# Times searches from and to a sample of the top's ports at SS, as sign-off's
+# timing audit makes them, in the open timer on one thread. SEARCH_SDC may
+# name a copy of a mode's constraints under build/.
+
+SEARCH_SDC    ?= constraints/nemunas_wb/func.sdc
+SEARCH_SAMPLE ?= 200
+SEARCH_BUILD  ?= $(CHECKS_BUILD)/port-search
+SEARCH_CPU    ?= 12
+
+.PHONY: port-search-top
+
+port-search-top: export SEARCH_SDC := $(SEARCH_SDC)
+port-search-top: export SEARCH_SAMPLE := $(SEARCH_SAMPLE)
+port-search-top: export SEARCH_DEF := build/nemunas_wb/$(CLOCKS_STAGE).def
+port-search-top: export SEARCH_SPEF := $(CLOCKS_SPEF)
+port-search-top: export SEARCH_BLOCK_LEF := $(TOP_SLICE_LEF)
+port-search-top: export SEARCH_BLOCK_LIB_SS := $(call top_slice_lib,SS)
+
+port-search-top:
+	$(call check_inputs,$(SEARCH_DEF) $(SEARCH_SPEF) $(SEARCH_SDC) $(TOP_SLICE_FILES))
+	@mkdir -p $(SEARCH_BUILD)
+	taskset -c $(SEARCH_CPU) openroad -no_splash -no_init -threads 1 -exit flow/timing/port_search.tcl \
+	  >$(SEARCH_BUILD)/$(notdir $(basename $(SEARCH_SDC))).log 2>&1 \
+	  || { tail -20 $(SEARCH_BUILD)/$(notdir $(basename $(SEARCH_SDC))).log; exit 1; }
+	@grep '^port_search:' $(SEARCH_BUILD)/$(notdir $(basename $(SEARCH_SDC))).log
