@@ -30,6 +30,9 @@ read_spef $build_dir/$from_stage.spef
 
 lassign [report_violations before] setup hold slews loads
 
+# Only SLVT cells with this much setup slack (ps) go back to LVT
+set swap_min_slack 100
+
 # SLVT cells back to LVT in place, those with the most setup slack first,
 # a group at a time while the worst slack stays at the margin, or where the
 # repairs left it lower, at that slack; a group that takes it under is put
@@ -58,6 +61,11 @@ proc recover_threshold {target group} {
         # A cell that this mode holds still (the MBIST enable's tree) has no
         # slack here, and a slower one broke the slew limit where it switches
         if {$slack == 1e9} {
+            continue
+        }
+        # Near-critical cells stay: with the worst slack below the margin,
+        # the guard below would not see them slow
+        if {$slack < $::swap_min_slack} {
             continue
         }
         lappend slvt [list $slack [get_full_name $cell] $master ${base}_L]
@@ -110,6 +118,15 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
     # A threshold swap keeps the footprint, so it counts as no change
     set before [cell_places footprint]
 
+    # The repairs of the tree and the routes took half of the top's cells
+    # to SLVT, over the limit of 32%. Cells off the critical paths go back
+    # to LVT in place, on the extracted wires: the two share each outline,
+    # so no wire moves. Swapped behind the repairs, on the global routes of
+    # the changed nets, the first group already read worse and none went.
+    if {$wants_power} {
+        recover_threshold $eco_slvt_target $eco_swap_group
+    }
+
     # A buffer on every input port that lost its own
     if {$wants_edits} {
         foreach port [bare_inputs] {
@@ -128,14 +145,6 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}[run_hook eco_repair setup]
     }
     repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair hold]
-
-    # The repairs of the tree and the routes took a third of the top's
-    # cells and more to SLVT, over the limit of 32%. Behind this round's
-    # repairs, cells off the critical paths go back to LVT in place: the two
-    # share each outline, so no wire moves.
-    if {$wants_power} {
-        recover_threshold $eco_slvt_target $eco_swap_group
-    }
 
     legalize_changed $before footprint
     unroute_changed $before footprint
