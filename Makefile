@@ -30,7 +30,8 @@ build/views build/logs:
 # Every step runs; the target fails if any of them failed.
 
 SIGNOFF_STEPS := signoff-slice signoff-top \
-  scan-slice scan-top mbist-slice mbist-top vt-slice vt-top reset-x flat-top
+  scan-slice scan-top scan-faults mbist-slice mbist-top vt-slice vt-top reset-x flat-top \
+  check-slice check-top clocks-top
 
 .PHONY: signoff
 signoff:
