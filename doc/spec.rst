@@ -490,6 +490,19 @@ from ports whose hold counts from the mean arrival, under a 5% derate on some
 450 ps of clock tree at SS, and the port strips have no room for hold cells.
 The slice pads them instead.
 
+Every output holds against 0 ps of delay outside, except ``hold_alu``, which
+takes 25 ps: the top carries it 40 to 480 um to its east port through a port
+buffer, and the top's own hold check of that port pads a copy whose path is
+shorter. The ``hold_alu`` register is clocked about 25 ps ahead of the mean
+arrival for its setup budget; held at 0 outside, it also took a hold buffer
+of 42 ps on the pin, which flat timing then missed.
+
+In the top's flow, the inputs into the west head (``ret_*``, ``scan_in*``)
+keep 6 ps more hold than their budget. Flat timing counts the budgets from
+the mean arrival of every register, the slices' too, and that mean lies
+earlier than the top's own, so flat timing missed hold on scan inputs by up
+to 4 ps where the top's own timing met it.
+
 9 Floorplan
 ===========
 
@@ -540,19 +553,112 @@ and the scan ports. Channel rows get well taps by script or stay free of cells.
 10 Power grid
 =============
 
+10.1 Supply and budget
+----------------------
+
 Bumps lie in one array at 50 um pitch over the die, VDD and VSS in a
-checkerboard, so each rail's bumps are 70.7 um apart diagonally. Each slice has
-M1 and M2 rails and M5 and M6 straps; its M5 straps cross the macros' M4
-supply pins. The top carries M7 straps onto the slices' M6, and an M8 and M9
-mesh to the bumps. In the top's own bands, M5 straps every 5.4 um tie the
-rails to M6 straps every 20 um, which stand clear of the slices' halo. The M7
-straps are 0.544 um wide every 10 um, and the M8 and M9 straps 2 um wide, M8
-every 12.5 um and M9 every 25 um, each pitch per net. Static IR drop must stay within 3% per rail at 1.25 times
-the heaviest workload's power, which is 2.4% at that power, shared as 0.6% in
-the slice and 1.8% in the top. Each macro counts as 1.2 mW at 1 GHz, an
+checkerboard, so each rail's bumps are 70.7 um apart diagonally. Static IR
+drop must stay within 3% per rail at 1.25 times the heaviest workload's
+power, which is 2.4% at that power, shared as 0.6% in the slice and 1.8%
+(12.6 mV at 0.7 V) in the top. Each macro counts as 1.2 mW at 1 GHz, an
 estimate, so the macro power on the die is 86.4 mW (10.8 mW a slice). The
 kit's macro view carries placeholder power tables, so the flow and sign-off
-read a run-time copy of it without power groups.
+read a run-time copy of it without power groups. Each slice's own cells and
+macros are fed through its M6 pins, and its drop is judged in the slice; the
+top's grid carries the top's own cells.
+
+Each slice has M1 and M2 rails and M5 and M6 straps; its M5 straps cross the
+macros' M4 supply pins. The top has M1 and M2 rails, M5 and M6 straps in its
+own bands, M7 straps that also land on the slices' M6 pins, and an M8 and M9
+mesh to the bumps. M8 and M9 carry no signals.
+
+10.2 Current by region
+----------------------
+
+The top's own cells drew 77.5 mW in the workload (sign-off's power of the
+layout at commit ``5a8688d``, an estimate through the macro figure). Their
+current density is listed below, from that power at each cell's place.
+
+=============================  ===========  ====================================
+Region                         Power        Current density
+=============================  ===========  ====================================
+Drop bands (10 um at each      44.5 mW      5.4 to 8.5 uA/um2
+spine edge)
+Spine between the bands        10.1 mW      0.2 to 0.9 uA/um2
+West head (router)             17.8 mW      4.3 to 6.6 uA/um2 (y 20 to 180 um)
+Port strips                    4.7 mW       port buffers only
+East column                    0.45 mW      below 1 uA/um2
+=============================  ===========  ====================================
+
+Repair buffers drew 55.8 mW of the total, 53.3 mW of it in the spine, and
+most of them stand in the drop bands, whose regions they join.
+
+10.3 Where the drop builds up
+-----------------------------
+
+The worst drop of that layout was split by solving the grid again with the
+layers above a level taken as ideal conductors. At the worst VDD point (the
+spine's south edge, x = 115 um) the split is listed below.
+
+=============================  ==========  =====================================
+Part of the path               Drop        Cause
+=============================  ==========  =====================================
+M9, M8 and M7 with their vias  6.8 mV      bump spacing, M9 straps 25 um apart
+M6                             1.3 mV      M6 straps 20 um apart a net
+M5                             about 15    the band's rows lay 11 um from the
+                               mV          nearest VDD M6 strap
+M4 down to the rails           2.4 mV      via stacks and rails
+Total                          25.5 mV     3.65% (sign-off read 3.50%)
+=============================  ==========  =====================================
+
+An M5 strap carries the current of its column to the nearest M6 strap of its
+net. With straps of one net a distance s apart on M6, M5 straps a pitch p5
+apart per net (5.4 um) and r5 the resistance of an M5 strap a micrometre
+(0.463 ohm a square over 0.12 um, so 3.86 ohm/um), the largest drop on M5
+is J p5 r5 s^2 / 8. In the bands (J = 8.5 uA/um2) that is 8.9 mV at s =
+20 um and 0.35 mV at s = 4 um. In the head (J = 6.6 uA/um2), with s = 10 um
+and the M5 pitch halved, it is 0.9 mV.
+
+Above M6 the current spreads from each bump's feed points through the M8
+and M9 mesh. A net's sheet resistance there is 0.401 ohm a square times the
+pitch over the width: 5.0 (M9) and 2.5 (M8) ohm a square with the first
+grid, and 1.67 and 1.25 with straps at their widest (2 um) and at the
+densest pitch that their spacing rules and the bumps allow.
+
+10.4 Straps
+-----------
+
+The grid is built from the floorplan's regions, so the spine's middle keeps
+its tracks. The straps of each layer are listed below; pitches are per net.
+
+=========  ==========  ===============  ============================================
+Layer      Width (um)  Pitch (um)       Extent
+=========  ==========  ===============  ============================================
+M1, M2     0.018       row              rails
+M5         0.12        5.4              top's bands; 2.7 over the west head
+M6         0.288       10               rows outside the spine (head, channels,
+                                        east column)
+M6         0.288       20               through the spine
+M6         0.288       every 2 um,      across each drop band, from the spine
+                       nets alternate   strap inside it
+M7         0.544       10               whole die, onto the slices' M6 pins
+M8         2.0         6.25             whole die
+M9         2.0         25/3             whole die; two straps of a net under
+                                        each bump's pad
+=========  ==========  ===============  ============================================
+
+Each bump's 16 um pad covers two M9 straps of its own net, and sign-off
+feeds each of them at three points 6 um apart under the pad.
+
+10.5 Tracks
+-----------
+
+The spine is 76 um tall and holds 1,187 M6 tracks, 1,583 on M4 and 2,111 on
+M2 for its 2,300 east-west nets. Its M6 straps (eight through the spine and
+seven more across the two drop bands) take about six tracks each, 90 in
+all: 7.6% of the spine's M6 and 1.8% of its horizontal tracks. The first
+grid took 48. The extra M5 straps stand over the head alone, and M8 and M9
+carry power only.
 
 11 Sizes and RTL freeze
 =======================
