@@ -44,12 +44,7 @@ set_output_delay {*}$outside -min 0 $bank_outputs
 set_output_delay {*}$outside -max [port_budget 600] $release
 set_output_delay {*}$outside -min 0 $release
 set_output_delay {*}$outside -max [port_budget 880] [get_ports hold_alu]
-# The top's path from this pin to its port (40 to 480 um, through a port
-# buffer) is taken as 25 ps at FF; the top checks that port against its own
-# hold and pads it where the path is shorter. Held at 0
-# here, the early hold_alu register took a hold buffer of 42 ps on this
-# pin, and flat timing of the far copy missed setup by 16.5 ps.
-set_output_delay {*}$outside -min 25 [get_ports hold_alu]
+set_output_delay {*}$outside -min 0 [get_ports hold_alu]
 
 # Configuration, reset and MBIST control
 set_input_delay {*}$outside -max [port_budget 600] [get_ports cfg_hwm*]
