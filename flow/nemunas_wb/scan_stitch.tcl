@@ -240,9 +240,6 @@ for {set chain $slice_chain_count} {$chain < $chain_count} {incr chain} {
         set bterm [[block] findBTerm "$scan_out_port\[$chain\]"]
         set in_net [$bterm getNet]
         $bterm disconnect
-        # The old port net keeps a name of its own: under the port's name, the
-        # netlist joined it to the port, with two drivers on one net
-        $in_net rename "u_tap_scan_out_$chain"
         set out_net [odb::dbNet_create [block] "scan_out_net_$chain"]
         $bterm connect $out_net
         set last_net [chain_through $in_net $order scan_source]
