@@ -16,6 +16,14 @@ set from_stage [env_value FLOW_FROM]
 set to_stage   [env_value FLOW_TO]
 set repairs    [env_value FLOW_ECO_REPAIRS "setup hold"]
 
+# The test modes' rounds keep some hold in hand, because the func round
+# behind them can take a little back: it took a shift path from +0.2 to
+# -1.3 ps in flat timing.
+set hold_margin $eco_hold_margin
+if {[file rootname [file tail $flow_sdc]] in {shift capture}} {
+    set hold_margin 3
+}
+
 set ::clock_tree_built 1
 load_top_stage $from_stage {SS FF}
 set_routing_layers -signal $route_bottom_layer-$route_top_layer \
@@ -126,7 +134,7 @@ proc bare_inputs {} {
 }
 
 set wants_setup [expr {"setup" in $repairs && $setup < $eco_setup_margin}]
-set wants_hold  [expr {"hold" in $repairs && $hold < $eco_hold_margin}]
+set wants_hold  [expr {"hold" in $repairs && $hold < $hold_margin}]
 set wants_power [expr {"power" in $repairs}]
 set wants_edits [expr {"edits" in $repairs}]
 if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
@@ -166,7 +174,7 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
             repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
         }
     }
-    repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook eco_repair hold]
+    repair_timing -hold -hold_margin $hold_margin {*}[run_hook eco_repair hold]
 
     legalize_changed $before footprint
     unroute_changed $before footprint
