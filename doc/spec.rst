@@ -490,13 +490,6 @@ from ports whose hold counts from the mean arrival, under a 5% derate on some
 450 ps of clock tree at SS, and the port strips have no room for hold cells.
 The slice pads them instead.
 
-Every output holds against 0 ps of delay outside, except ``hold_alu``, which
-takes 25 ps: the top carries it 40 to 480 um to its east port through a port
-buffer, and the top's own hold check of that port pads a copy whose path is
-shorter. The ``hold_alu`` register is clocked about 25 ps ahead of the mean
-arrival for its setup budget; held at 0 outside, it also took a hold buffer
-of 42 ps on the pin, which flat timing then missed.
-
 In the top's flow, the inputs into the west head (``ret_*``, ``scan_in*``)
 keep 6 ps more hold than their budget. Flat timing counts the budgets from
 the mean arrival of every register, the slices' too, and that mean lies
