@@ -45,3 +45,13 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-signoff-closed,ab19d5f,top,signoff,34.5,,1.8,,0,,72852,stopped after two hours; 19 checks pass including slack drc lvs; clocks sdc constrained exceptions audits at 4.5 s a port
 2026-12-20-top-signoff-closed,5a8688d,top,electrical,,,,,,,72853,--only electrical in a working copy with the same files: tms buffered; 2 pins over the slew limit at 0.3227 ns
 2026-12-20-top-signoff-closed,5a8688d,top,ir,,,,,,,72853,--only ir in a working copy with the same files: VDD 3.50% VSS 4.01%
+2026-12-20-top-drop,working copy,top,ir,,,,,,,,own analysis of the 5a8688d layout with sign-off's cell power: VDD 3.65% VSS 4.06%; M5 straps carry about 15 mV of VDD's 25.5 mV
+2026-12-20-top-drop,1af5385,top,ir,,,,,,,70958,--only ir on layout A: VDD 1.28% VSS 1.25% (limit 1.8%)
+2026-12-20-top-correlation,1af5385,top,final,-108.9,-47763.3,5.6,,,,70958,layout A: repair on the global routes taken back (-455.1 to -413.1 ps)
+2026-12-20-top-correlation,working copy,top,trial,,,,,,,,B: estimates 1.45 times the wire; placement's design repair found 35139 slew violations and put in 247854 buffers; stopped
+2026-12-20-top-correlation,2c004b1,top,final,-22.4,-69.8,0.5,,,,88364,C: few-cell repair on the global routes; SLVT 51.8% with none swapped back
+2026-12-20-top-correlation,4648277,top,final,-46.3,-467.5,1.1,,,,86466,H: scan taps from the nearest driver; threshold recovery behind the repairs swapped none
+2026-12-20-top-correlation,1e1789a,top,final,-20.5,-134.2,0.6,,,,88794,I: scan taps from the first net within 40 um of the flop; recovery ahead of the repairs
+2026-12-20-top-correlation,242b9bf,top,groute,-77.8,-3563.1,-1.9,,,,,K: global route after the few-cell repair; first -366.1
+2026-12-20-top-correlation,242b9bf,top,route,-0.0,0.0,-1.7,,,,,K: detailed route
+2026-12-20-top-correlation,242b9bf,top,final,-0.0,0.0,0.2,,,,87974,K: SLVT of the top 51.5% to 27.6% (21000 swapped); the layout that sign-off judges
