@@ -13,10 +13,10 @@ Every flip-flop of ``nemunas_wb`` is on one of 136 scan chains. Chain 16b+k
 starts at ``scan_in[16b+k]``, passes a segment of 25 flip-flops in the west
 head of the top and a lockup latch, and then runs through chain k of slice b
 to ``scan_out[16b+k]``. Chains 128 to 135 hold the remaining top flip-flops,
-and chain 135 ends with the TAP's own segment, which the RTL scans through a
-multiplexer ahead of D. The routed netlists give 38,668 scan bits in chains of
-283 to 291 bits at commit ``8fc72ba`` (*Run 2026-12-20: scan and MBIST checks
-of the routed netlists*).
+and chain 135 starts with the TAP's own segment, which the RTL scans through a
+multiplexer ahead of D, so that a flip-flop of the core tree drives
+``scan_out[135]``. The routed netlists give 38,668 scan bits in chains of 283
+to 291 bits on the layout of commit ``759c96b`` (``doc/scan_chains.txt``).
 
 The facts below come from the RTL, the shift and capture constraints of the
 top, and a trace of the routed netlists (``build/nemunas_wb/6_final.v`` with
