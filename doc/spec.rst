@@ -664,18 +664,29 @@ below. Utilization counts cells, taps and macros (or slices) over the core.
 ==================  =====================  =====================  =============  ==========
 Level               Die (um)               Core (um)              Utilization    Cells
 ==================  =====================  =====================  =============  ==========
-``wb_slice``        120.366 x 61.020       118.206 x 58.860       56.2% at the   16,458
+``wb_slice``        120.366 x 61.020       118.206 x 58.860       56.2% at the   16,549
                                                                   floorplan,     routed
                                                                   65.6% routed
-``nemunas_wb``      535.464 x 203.580      535.464 x 203.580      59% placed     81,488
+``nemunas_wb``      535.464 x 203.580      535.464 x 203.580      59% placed     88,047
                                                                                  routed
 ==================  =====================  =====================  =============  ==========
 
-The plan's 22,000 cells a slice and 28,000 for the top are not met as
-planned: the slice has fewer cells, and the top's hold buffers behind its
-input ports (19,038) more than make up the difference. Eight routed slices
-and the routed top hold about 213,000 cells. The figures come from the run
-records of the slice's and the top's routing.
+The outlines at freeze are locked limits of the sign-off (7,345 um2 and
+109,010 um2) and do not grow.
+
+The plan's 22,000 cells a slice and 28,000 for the top are not what the
+design needs. The slice needs 16,549. The top needs 88,047, for the reasons
+below, so the design holds 220,439 cells, against about 194,000 planned.
+
+- The spine's buses run 300 to 500 um from the west head to the far slices'
+  drop muxes, and their repeaters number 46,879 setup repair buffers and
+  7,635 design repair buffers, where the plan took about 7,000. Their global
+  routes take about 1.5 times the wire that the placement's estimates give
+  them, and the repairs behind the tree and on the global routes buffer
+  for that (*Run 2026-12-20: top, timing correlation*).
+- The west head's inputs hold against the mean clock arrival under 5%
+  derates on about 450 ps of tree, and take 8,120 hold buffers.
+- Every port has a buffer of its own (10,702).
 
 12 Scan
 =======
