@@ -25,7 +25,7 @@ No choice of the project drives the cost. Without reference pins, without
 the crossing exceptions, without the stop on the test clock mux or without
 case analysis, a search from an input took as long as with them (section 3).
 The reference pins do slow the audit's few whole-design searches, by about
-five minutes a mode, but sign-off's port budgets require them. No change of
+six minutes a mode, but sign-off's port budgets require them. No change of
 the constraints is proposed.
 
 The own stand-in for the clocks check, ``make clocks-top``, passes in func,
@@ -62,62 +62,59 @@ about 4.5 s a port, is 2,657 s over the 576 rows of the second pass.
 3 Own timing sessions
 =====================
 
-Each session read the routed DEF with OpenROAD on one thread, pinned to
-cores 12 to 14, at SS (the kit's LVT and SLVT Liberty and the macros' SS
-views), then the route's SPEF, then a copy of ``func.sdc`` with
+``make port-search-top`` (``flow/timing/port_search.tcl``) reads the routed
+DEF in OpenROAD on one thread at SS (the kit's LVT and SLVT Liberty and the
+macros' SS views), then the route's SPEF, then a mode's constraints with
 ``::clock_tree_built`` at 1, propagated clocks and the SPEF again, as the
-audit does. Loading took 4 to 6 minutes and 2.0 GB. The copies of the
-constraints were kept under ``build/audit-cost/sdc/`` and none was
-committed.
+audit does. It times the audit's search from and to each of about 200
+input and 200 output ports spread evenly over the ports sorted by name,
+then a few searches over the whole design. ``SEARCH_SDC`` named a copy of
+``func.sdc`` under ``build/audit-cost/sdc/`` for each change below; no copy
+was committed. The sessions ran one to three at a time on cores 12 to 14
+while the machine carried other jobs, and times of the same search spread
+by up to 30% between sessions.
 
-Two sessions ran alone on one core, with func.sdc and with the reference
-pins taken out, each with a sample of 204 input and 209 output ports spread
-evenly over the ports sorted by name. Their times are listed below.
+The variants of the constraints are listed below.
 
-=========================================================  ============  ================
-Search                                                     func          No reference pin
-=========================================================  ============  ================
-From an input port, each                                   0.28 s        0.37 s
-To an output port, each                                    0.14 ms       0.19 ms
-From all 6,111 non-clock inputs at once                    16 s          27 s
-All endpoints, one path each                               60 s          19 s
-Registers of clk to clk, late                              40 s          6.7 s
-Registers of clk to clk, early                             98 s          7.4 s
-From an input after the register searches                  0.72 s        0.44 s
-Reading the SDC (``at_mean_arrival`` at every register)    64, 120 s     1.8 s
-=========================================================  ============  ================
+================  ==========================================================
+Variant           Change in the copy of ``func.sdc``
+================  ==========================================================
+func              none
+no reference pin  ``at_mean_arrival`` gives ``-clock`` alone after sourcing
+no exceptions     ``crossings.sdc`` not read, as in the audit's first pass
+no sense stop     the ``set_sense`` line on the test clock mux left out
+no case analysis  the three ``set_case_analysis`` lines left out
+================  ==========================================================
 
-The other changes were timed in sessions that ran three side by side on
-the three cores, with a sample of 101 input and 103 output ports. Times
-there spread by about 30% between runs of the same SDC, so only large
-differences count. They are listed below.
+The times are listed below; the last column is the reading of the wires
+and the constraints together.
 
-==================  ==========================================  ==========  =========
-Variant             Change in the copy of the SDC               From input  To output
-==================  ==========================================  ==========  =========
-func                none                                        0.40 s      0.2 ms
-no reference pin    ``at_mean_arrival`` gives ``-clock`` alone  0.47 s      0.3 ms
-no exceptions       ``crossings.sdc`` not read, as in the       0.37 s      0.3 ms
-                    audit's first pass
-no sense stop       the ``set_sense`` line left out             0.60 s      1.3 ms
-no case analysis    the three ``set_case_analysis`` lines left  0.78 s      0.8 ms
-                    out
-==================  ==========================================  ==========  =========
+================  ==========  =========  ==========  =========  ===============  ========
+Variant           From input  To output  All inputs  All ends   clk registers,   Reading
+                  each        each       at once                late and early
+================  ==========  =========  ==========  =========  ===============  ========
+func              0.41 s      0.2 ms     32 s        86 s       82 s, 79 s       196 s
+no reference pin  0.37 s      0.2 ms     26 s        21 s       7.0 s, 7.2 s     51 s
+no exceptions     0.28 s      0.2 ms     26 s        62 s       74 s, 77 s       133 s
+no sense stop     0.30 s      0.1 ms     26 s        68 s       76 s, 77 s       139 s
+no case analysis  0.52 s      0.2 ms     36 s        107 s      98 s, 108 s      154 s
+================  ==========  =========  ==========  =========  ===============  ========
 
-In the sessions side by side, a search from a register clock pin
-(``u_release.reg_q[37]``), which has no port delay at all, took 0.75 to
+Earlier sessions of a draft of the same script gave 0.28 to 0.78 s from an
+input over the same five variants. In them a search from a register clock
+pin (``u_release.reg_q[37]``), which has no port delay at all, took 0.75 to
 1.72 s, and the searches from ``test_mode`` and ``scan_en``, which find no
 path, ended in 0.9 to 2.8 s. A search from an input costs about the same
 whatever its cone, and one from a register costs as much. The price is the
 timer's own for a search that starts at named points on a graph of this
-size. None of the four changes of the constraints made it
-cheaper; leaving out case analysis made it dearer, because the test logic
-is then live.
+size. None of the four changes of the constraints made it clearly cheaper;
+leaving out case analysis made it dearer, because the test logic is then
+live.
 
 The reference pins that ``at_mean_arrival`` puts on every port delay slow
-the searches over the whole design 3 to 13 times, and the reading of the
+the searches over the whole design 4 to 12 times, and the reading of the
 SDC by one to two minutes. The audit makes a few such searches (registers
-to their own clock in each pass, all endpoints once), some five minutes a
+to their own clock in each pass, all endpoints once), some six minutes a
 mode. They are what sign-off's help on timing prescribes for port budgets
 after the tree, so they stay. The hazard of the closing help, an input
 that selects the clock ahead of its reference pin, did not show:
