@@ -17,7 +17,10 @@ slice's, and the slices are timed by the views of the routed slice. The run
 was stopped after two hours with no verdict. 19 checks had passed, among
 them slack in every mode at SS and FF, and its timing audits (clocks, sdc,
 constrained, exceptions) were at 533 of the top's 10,703 ports in func and
-mbist at SS, about 4.5 s a port, which is some 13 hours a mode. The drop,
+mbist at SS, about 4.5 s a port, which is some 13 hours a mode (a misreading
+of the stopped run's log: the audit costs 0.3 to 0.4 s a search from an
+input port, some 60 to 90 minutes a mode, as *Run 2026-12-20: top, cost of
+sign-off's timing audit* measured). The drop,
 routing and electrical checks waited behind them. Electrical and the drop
 were run alone (section 2), and routing was not run.
 
