@@ -18,9 +18,9 @@ each slice. The ports, registers and ordering rules are defined in
 takes and what the SM around the block must provide.
 
 The block is not signed off. Its layout meets setup and hold in every mode
-at SS, TT and FF (sign-off's slack check, 99 of 99 items, worst setup slack
-0 ps and hold +1.8 ps, run ``build/signoff/handoff_slack`` at commit
-``f0e09d1``), and the items that remain open are listed in section 8.
+at SS, TT and FF (sign-off's slack check, 99 of 99 items, on the layout of
+commit ``759c96b``), flat timing with the slices' netlists passes in every
+mode, and the items that remain open are listed in section 8.
 
 2 Hand-off views
 ================
@@ -172,10 +172,11 @@ on M4 and M5, and 0.032 um on M6.
 ------------------------
 
 VDD and VSS enter on M9. The block's M9 straps are 2 um wide and run the
-full height, VDD at x = 15.5 + 25k um (21 straps) and VSS at x = 3.0 + 25k um
-(22 straps). Both nets also have pins where the M8 straps, the M1 and M2
-rails and some M6 straps meet the outline. The grid assumes the bump pattern
-below, which sign-off's drop analysis takes as its sources.
+full height, 25/3 um apart within a net: VDD at x = 7.166 + 8.333k um and
+VSS at x = 3.0 + 8.333k um, 64 straps each. Both nets also have pins where
+the M8 straps, the M1 and M2 rails and some M6 straps meet the outline. The
+grid assumes the bump pattern below, which sign-off's drop analysis takes
+as its sources.
 
 ==========================  ===================================================
 Item                        Value
@@ -184,14 +185,14 @@ Array                       11 columns from x = 21.75 um, 4 rows from
                             y = 26.79 um, at 50 um pitch, 44 bumps
 Nets                        22 bumps each, in a checkerboard with VDD at
                             (21.75, 26.79)
-Pad                         16 um, each centre 6.25 um from a VDD and a VSS
-                            M9 strap, so that it covers a strap of its net
-Feed points                 three on that strap under the pad, 6 um apart
+Pad                         16 um, covering two M9 straps of its own net
+Feed points                 three on each of those straps under the pad,
+                            6 um apart
 ==========================  ===================================================
 
-With these bumps the static drop is 3.50% on VDD and 4.01% on VSS, against a
-budget of 1.8% in the top (section 8). Those figures are estimates, since
-each macro counts as 1.2 mW.
+With these bumps the static drop of the top is 2.49% on VDD and 2.43% on
+VSS with the slices' power, against a budget of 1.8% in the top (section 8). Those figures are estimates, since each macro counts as 1.2 mW. The
+grid is derived in *Nemunas-WB Load-Return Writeback Stage*, section 10.
 
 4 Clocks
 ========
@@ -309,34 +310,27 @@ estimate.
 ==========================  ===========================================  ==========================================
 Limit                       Figure                                       Run
 ==========================  ===========================================  ==========================================
-Static drop (estimate)      VDD 3.50%, VSS 4.01% against 1.8%, worst     sign-off ``--only ir``, layout of commit
-                            at the spine's south edge and in the west    ``5a8688d``
-                            head
-Slew                        0.3227 ns at ``load_slew312490/A`` and       sign-off ``--only electrical``, layout of
-                            0.3226 ns at ``max_cap197686/A`` against     commit ``5a8688d``
-                            0.32 ns, every mode at SS
-Flat timing                 setup -16.5 ps at SS on ``hold_alu[0]``,     ``make flat-top``, layout of commit
-                            hold -1.5 ps at FF from ``scan_in[71]``,     ``ab19d5f``
-                            when the slices' netlists and SPEF are
-                            linked in
-Sign-off audits             clocks, sdc, constrained and exceptions do   whole sign-off at commit ``ab19d5f``,
-                            not finish, at about 4.5 s a port, some 13   stopped after two hours
-                            hours a mode for 10,703 ports
+Static drop (estimate)      VDD 2.49%, VSS 2.43% against 1.8% with the   sign-off of the layout of commit
+                            slices' own power; the flow's own solver     ``759c96b``; *Run 2026-12-20: top, IR
+                            reads 1.55% and 1.68%                        drop*
+Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-20: top, cost of sign-off's
+                            have not reported on the final layout; the   timing audit*; ``make clocks-top``
+                            audit takes 60 to 90 minutes a mode, and
+                            the own clock check passes in every mode
+Setup margin                the flow reads 0 ps of setup slack in func   flow, layout of commit ``759c96b``
+                            at SS; sign-off's slack check passes
+Size                        88,047 cells in the top, most of them        *Run 2026-12-20: top, timing
+                            repeaters in the spine                       correlation*
 TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
-                            21 ps (SS) more pessimistic than sign-off,   ``42e0122``, against the ``tms`` paths
-                            against 14.4 ns of slack                     of ``build/signoff/handoff_slack``
+                            21 ps (SS) more pessimistic than sign-off,   ``42e0122``
+                            against 14.4 ns of slack
 Outline                     the M9 straps and the abstract's             routed DEF and abstract of commit
-                            obstructions reach 9 nm beyond the north     ``f0e09d1``
+                            obstructions reach 9 nm beyond the north     ``759c96b``
                             and south edges
-Macros                      no layout, so they are in neither DRC nor    whole sign-off at commit ``ab19d5f``
-                            LVS, and timing through them is an
+Macros                      no layout, so they are in neither DRC nor    sign-off of the layout of commit
+                            LVS, and timing through them is an           ``759c96b``
                             estimate
-Antennas                    not judged, since the kit's LEF has no       whole sign-off at commit ``ab19d5f``
-                            antenna rules, and the abstract carries no
+Antennas                    not judged, since the kit's LEF has no       sign-off of the layout of commit
+                            antenna rules, and the abstract carries no   ``759c96b``
                             antenna values
 ==========================  ===========================================  ==========================================
-
-The flat-timing misses are port paths. Linked flat, the port budgets count
-from the mean arrival of every register, the slices' included, which lies
-later than the mean of the top's own registers that sign-off uses with the
-slices' models.

@@ -653,6 +653,16 @@ all: 7.6% of the spine's M6 and 1.8% of its horizontal tracks. The first
 grid took 48. The extra M5 straps stand over the head alone, and M8 and M9
 carry power only.
 
+10.6 Slices' current
+--------------------
+
+The derivation above covers the top's own cells. Each slice draws its own
+19.5 mW through the top's M9, M8 and M7 straps to its M6 pins, 156 mW for
+the eight, and sign-off's analysis of the top counts it once the slice's
+own run stands beside the top's. With it the top reads 2.49% on VDD and
+2.43% on VSS on the final layout, against 1.8%, so the upper grid over the
+slices is not yet sized for that current (*Run 2026-12-20: top, IR drop*).
+
 11 Sizes and RTL freeze
 =======================
 

@@ -181,9 +181,11 @@ taps, isolation)
 Clock tree                276     211     49      0        16
 ========================  ======  ======  ======  =======  =====
 
-On layout A, with sign-off's power of each cell, the setup repair buffers
-drew 35.3 mW (52%) and the design repair buffers 13.0 mW (19%) of the top's
-67.6 mW; the hold buffers drew 1.2 mW (2%). The hold buffers stand in the
+With sign-off's power of each cell on K, the top's own cells drew 84.6 mW
+(the slices 155.8 mW more): the setup repair buffers 55.1 mW (65%), the
+design repair buffers 9.3 mW (11%), the registers 9.7 mW, the port buffers
+5.4 mW and the hold buffers 1.2 mW (1.4%). On layout A the setup repair
+buffers had drawn 35.3 mW of 67.6 mW. The hold buffers stand in the
 head, on the inputs of the router's skid registers from ``ret_*`` and
 ``scan_in*``, whose hold counts from the mean clock arrival under 5%
 derates on branches that the reference register and the skid registers do

@@ -26,8 +26,9 @@ Top's own power            77.5 mW               67.6 mW
 Feed points a rail         66                    132
 =========================  ====================  ====================
 
-The figures rest on the macro power estimate and are estimates. The
-final layout's figures are given in the sign-off record of the closed top.
+The figures rest on the macro power estimate and are estimates. On layout
+A the slices drew no power in the top's analysis; on the final layout they
+do (section 6).
 
 2 Where the drop was
 ====================
@@ -106,3 +107,33 @@ repair on the global routes was taken back; that and the later layouts are
 in *Run 2026-12-20: top, timing correlation*. The current that need not
 flow, the spine's repair buffers, was not cut: the setup repair buffers
 still drew 52% of the top's power on layout A.
+
+6 The final layout, with the slices' power
+==========================================
+
+Once the slice's whole run stood in the same build, sign-off's drop
+analysis of the top took each slice's own power from it (19.5 mW, 156 mW
+for the eight), on top of the top's own cells (84.6 mW on the final
+layout, more than on A because of its repair buffers). The drop then
+missed again; the figures are listed below.
+
+===========================  ==================  ==================
+Analysis, final layout       VDD                 VSS
+===========================  ==================  ==================
+Sign-off                     2.49% (17.4 mV)     2.43% (17.0 mV)
+Worst place, sign-off        (90.0, 32.4), the   (214, 35), a south
+                             centre of           slice's outline
+                             ``u_slice_4``
+Flow's own solver, same      1.55%               1.68%
+powers and feed points
+Same, M7 and up ideal        0.79%               0.91%
+===========================  ==================  ==================
+
+Sign-off's worst points are the slices' own terminals, at the centre of
+their outlines, where the top has no cells; the flow's solver takes a
+slice's current at its M6 pins and reads 6.1 mV there. With the slices'
+current, the part above M6 grew to about half of the drop in the flow's
+solver, since every slice's 28 mA crosses M9, M8 and the M7 straps that land
+on its pins. The grid was not derived for that current; the derivation of
+the specification, section 10, covers the top's own cells only. Which of
+the two readings holds at the slices' centres was not settled.
