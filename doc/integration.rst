@@ -102,6 +102,13 @@ model at FF met sign-off within 1 ps on every input, against 9.3 ps with the
 flow's SPEF. The long ``scan_out`` and ``hold_alu`` nets to the east edge
 differ most.
 
+On the final layout (commit ``759c96b``), ``make handoff-check
+HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` passes against the slack reports
+of that layout's sign-off run: the abstract with 0 faults, and the models at
+SS, TT and FF with 0 faults, the worst port +22.5 ps from the others at SS
+(``scan_out[77]``) against a spread of 72.2 ps. The table below is from the
+first layout.
+
 The results are listed below, from ``make handoff-check`` at commit
 ``42e0122`` on the routed top of commit ``f0e09d1`` and the sign-off run
 ``signoff run signoff/nemunas_wb.toml --only slack -j 4 --out
