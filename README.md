@@ -18,7 +18,7 @@ The design is **not signed off**. The slice `wb_slice` gives SIGNOFF PASS
 (28 checks) on the final tree. The top `nemunas_wb` meets setup and hold in
 every mode, in the flow's own timing and in flat timing with the slices'
 netlists linked in. In its sign-off run of every check but the four timing
-audits, 23 checks had passed at this commit, slack among them in every
+audits, 19 checks had passed at this commit, slack among them in every
 mode at SS, TT and FF (99 of 99 items). The static drop misses, 2.49% on
 VDD and 2.43% on VSS against 1.8%, now that each slice's own power enters
 the top's analysis, and one pin of the `scan_en` tree is over the slew
