@@ -18,13 +18,11 @@ command and by the project's own checks. The slice is the layout of commit
 Run                             Result
 ==============================  ==============================================
 Slice, whole sign-off           SIGNOFF PASS, 28 checks
-Top, every check but the        19 checks pass, electrical and ir
+Top, all but the four audits    19 checks pass, electrical and ir
                                 open; drc, routing, levels, goals
                                 and record had not reported
-four timing audits
-Top, clocks, sdc, constrained   not ended at this record (started at
+Top, the four timing audits     not ended at this record (started at
                                 21:01, about three hours)
-and exceptions
 Own checks                      all pass (section 3)
 ==============================  ==============================================
 
