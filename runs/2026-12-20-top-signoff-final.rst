@@ -18,9 +18,9 @@ command and by the project's own checks. The slice is the layout of commit
 Run                             Result
 ==============================  ==============================================
 Slice, whole sign-off           SIGNOFF PASS, 28 checks
-Top, all but the four audits    19 checks pass, electrical and ir
-                                open; drc, routing, levels, goals
-                                and record had not reported
+Top, all but the four audits    20 checks pass, electrical and ir
+                                open; drc, levels, goals and record
+                                had not reported
 Top, the four timing audits     not ended at this record (started at
                                 21:01, about three hours)
 Own checks                      all pass (section 3)
@@ -73,9 +73,9 @@ electrical      26 of 31: one pin of the ``scan_en`` tree,             open
 ir              VDD 2.49% (17.4 mV at ``u_slice_4``), VSS 2.43%         open
                 (17.0 mV at ``u_slice_5``) against 1.8%, with each
                 slice's own 19.48 mW counted
-drc, routing,   had not reported when this record was written          -
-levels, goals,
-record
+routing         6 of 6                                                 pass
+drc, levels,    had not reported when this record was written          -
+goals, record
 ==============  =====================================================  =======
 
 The drop and its two readings are in *Run 2026-12-20: top, IR drop*,

@@ -18,12 +18,12 @@ The design is **not signed off**. The slice `wb_slice` gives SIGNOFF PASS
 (28 checks) on the final tree. The top `nemunas_wb` meets setup and hold in
 every mode, in the flow's own timing and in flat timing with the slices'
 netlists linked in. In its sign-off run of every check but the four timing
-audits, 19 checks had passed at this commit, slack among them in every
-mode at SS, TT and FF (99 of 99 items). The static drop misses, 2.49% on
+audits, 20 checks had passed at this commit, slack among them in every
+mode at SS, TT and FF (99 of 99 items), and routing. The static drop misses, 2.49% on
 VDD and 2.43% on VSS against 1.8%, now that each slice's own power enters
 the top's analysis, and one pin of the `scan_en` tree is over the slew
-limit (0.363 ns against 0.32 ns). Its drc, routing, levels, goals and
-record checks, and the separate run of the four timing audits (clocks,
+limit (0.363 ns against 0.32 ns). Its drc, levels, goals and record
+checks, and the separate run of the four timing audits (clocks,
 sdc, constrained, exceptions), had not reported at this commit; the audits'
 stand-ins pass.
 
@@ -46,7 +46,7 @@ from the layout of commit `759c96b` (`runs/2026-12-20-top-signoff-final.rst`).
 | Slice outline | 2:1 at 56% starting utilization, at most 7,345 um2 | 120.366 x 61.020 um (7,344.7 um2), core at 56.2% | slice sign-off (goals) |
 | Top outline | at most 109,010 um2 | 535.464 x 203.580 um (109,009.8 um2) | `runs/2026-12-20-top-floorplan.rst` |
 | Channels between slices | at most 10 um | 4.05 um | `runs/2026-12-20-top-floorplan.rst` |
-| Routing layers | slice to M6, top to M7, M8 and M9 power | slice as required; top signals on M2 to M7, 0 violations in its router's reports; sign-off's routing check of the final top had not reported at this commit | `runs/2026-12-20-top-signoff-final.rst` |
+| Routing layers | slice to M6, top to M7, M8 and M9 power | slice as required; top signals on M2 to M7, 0 violations in its router's reports; sign-off's routing check of the top passes, 6 of 6 items | `runs/2026-12-20-top-signoff-final.rst` |
 | SLVT share | at most 32% of cells | whole die 11.2%; slice 0.2%; the top's own cells 27.6% | `make vt-top CHECK_TOP_STAGE=6_final` |
 | Static IR drop (estimate) | 0.6% slice, 1.8% top | slice VDD 0.30%, VSS 0.41%; top VDD 2.49%, VSS 2.43% with the slices' power (the flow's own solver 1.55% and 1.68%); 1.28% and 1.25% on the top's cells alone (layout A) | `runs/2026-12-20-top-drop.rst`, `runs/2026-12-20-top-signoff-final.rst` |
 | IR drop, requirement (estimate) | 3% a rail at 1.25 times the workload's power | slice and top added, times 1.25: VDD 3.49%, VSS 3.55% on sign-off's figures (2.31% and 2.61% on the flow's own solver for the top) | slice and top sign-off |
