@@ -18,9 +18,8 @@ command and by the project's own checks. The slice is the layout of commit
 Run                             Result
 ==============================  ==============================================
 Slice, whole sign-off           SIGNOFF PASS, 28 checks
-Top, all but the four audits    20 checks pass, electrical and ir
-                                open; drc, levels, goals and record
-                                had not reported
+Top, all but the four audits    SIGNOFF PARTIAL: 23 checks pass,
+                                electrical and ir open (pending)
 Top, the four timing audits     not ended at this record (started at
                                 21:01, about three hours)
 Own checks                      all pass (section 3)
@@ -57,25 +56,26 @@ structure       7 of 7, after the ECO renamed the TAP's old scan        pass
                 output net (an earlier run of this layout found two
                 drivers on ``scan_out[135]``)
 equiv, rtl      6 of 6 each                                            pass
-bench,          15 of 15, 100% of lines and branches, 22 of 22         pass
-coverage,
+bench,          15 of 15; 98.8% of lines and 97.9% of branches; 22     pass
+coverage,       of 22
 gatesim
 mutants         30 of 30 and 20 of 20                                  pass
 crossings       16 of 16                                               pass
 placement,      4, 7, 7, 7 and 3 items                                 pass
 lvs, grid,
 macros, power
-parasitics,     every mode at SS, TT and FF, 99 of 99 slack items      pass
-corners, slack
+parasitics,     every mode at SS, TT and FF, 99 of 99 slack items:     pass
+corners, slack  setup 0 ps (SS), hold +2.9 ps (FF), output setup
+                +56.9 ps on ``hold_alu[0]`` (SS)
 electrical      26 of 31: one pin of the ``scan_en`` tree,             open
                 ``load_slew206483/A``, 0.363 ns against 0.32 ns at SS
                 in every mode
 ir              VDD 2.49% (17.4 mV at ``u_slice_4``), VSS 2.43%         open
                 (17.0 mV at ``u_slice_5``) against 1.8%, with each
                 slice's own 19.48 mW counted
-routing         6 of 6                                                 pass
-drc, levels,    had not reported when this record was written          -
-goals, record
+routing, drc    6 of 6 and 3 of 3                                      pass
+levels, goals   the slice's whole run on this GDS; both outline goals  pass
+record          figures written to ``runs/signoff.csv`` (``--record``)   -
 ==============  =====================================================  =======
 
 The drop and its two readings are in *Run 2026-12-20: top, IR drop*,

@@ -18,14 +18,14 @@ The design is **not signed off**. The slice `wb_slice` gives SIGNOFF PASS
 (28 checks) on the final tree. The top `nemunas_wb` meets setup and hold in
 every mode, in the flow's own timing and in flat timing with the slices'
 netlists linked in. In its sign-off run of every check but the four timing
-audits, 20 checks had passed at this commit, slack among them in every
-mode at SS, TT and FF (99 of 99 items), and routing. The static drop misses, 2.49% on
+audits gives SIGNOFF PARTIAL with 23 checks passed, slack among them in
+every mode at SS, TT and FF (99 of 99 items: setup 0 ps, hold +2.9 ps),
+routing, drc and lvs. The static drop misses, 2.49% on
 VDD and 2.43% on VSS against 1.8%, now that each slice's own power enters
 the top's analysis, and one pin of the `scan_en` tree is over the slew
-limit (0.363 ns against 0.32 ns). Its drc, levels, goals and record
-checks, and the separate run of the four timing audits (clocks,
-sdc, constrained, exceptions), had not reported at this commit; the audits'
-stand-ins pass.
+limit (0.363 ns against 0.32 ns); both stand open in `signoff/pending`.
+The separate run of the four timing audits (clocks, sdc, constrained,
+exceptions) had not reported at this commit; their stand-ins pass.
 
 The table gives the targets of the requirements against the figures
 measured, and names the run that made each figure. The layout figures come
@@ -37,7 +37,7 @@ from the layout of commit `759c96b` (`runs/2026-12-20-top-signoff-final.rst`).
 | ALU result latency | 3 cycles | 3, asserted on every transfer | bench, every run |
 | Bypassed load latency | 5 cycles without contention | 5, asserted on every idle-slice transfer | bench, every run |
 | Clock, slice | 1.0 GHz, every mode, SS and FF | setup +42.6 ps (SS), hold +3.7 ps (FF) | slice sign-off, `runs/2026-12-20-top-signoff-final.rst` |
-| Clock, top | 1.0 GHz, every mode, SS and FF | sign-off slack passes, 99 of 99 items, every mode at SS, TT and FF; the flow reads setup -0.0 ps (SS) and hold +3.0 ps (FF) | `runs/2026-12-20-top-signoff-final.rst` |
+| Clock, top | 1.0 GHz, every mode, SS and FF | sign-off slack passes, 99 of 99 items, every mode at SS, TT and FF: setup 0 ps (SS), output setup +56.9 ps (SS), hold +2.9 ps (FF) | `runs/2026-12-20-top-signoff-final.rst` |
 | Flat timing | every mode, SS and FF | passes in all five modes: setup -0.0 ps (SS), hold +3.0 ps (FF) | `make flat-top`, `runs/2026-12-20-top-signoff-final.rst` |
 | Slice size | about 22,000 cells | 16,549 routed (96 tracker entries) | `runs/2026-12-20-slice-signoff.rst` |
 | Top size | about 18,000 cells (plan 28,000) | 88,047 routed: 46,879 setup repair buffers, 10,702 port buffers, 8,449 hold buffers | `runs/2026-12-20-top-correlation.rst` |
@@ -52,7 +52,7 @@ from the layout of commit `759c96b` (`runs/2026-12-20-top-signoff-final.rst`).
 | IR drop, requirement (estimate) | 3% a rail at 1.25 times the workload's power | slice and top added, times 1.25: VDD 3.49%, VSS 3.55% on sign-off's figures (2.31% and 2.61% on the flow's own solver for the top) | slice and top sign-off |
 | Scan | 136 chains within 2%, lockup latches | 136 chains of 283 to 291 bits (1.4%), 128 lockup latches; shift passes on the routed netlists, and planted swapped, open and bypassed chains are found | `make scan-top`, `make scan-faults` |
 | MBIST | March C- on all 72 macros from the TAP | every macro passes on the routed netlists; a fault planted in one macro of each slice reads as its own bit through the TAP | `make mbist-top` |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks); top not signed off: the drop misses, the four timing audits had not reported | `runs/2026-12-20-top-signoff-final.rst` |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks); top SIGNOFF PARTIAL (23 passed; drop and one slew pin open; the four timing audits had not reported) | `runs/2026-12-20-top-signoff-final.rst` |
 
 Power and IR figures rest on the macro power estimate of 1.2 mW a macro, and
 every timing figure through a macro on its typical-only view, scaled for SS
