@@ -17,13 +17,13 @@ at-speed MBIST control and eight copies of one hardened partition, `wb_slice`
 The design is **not signed off**. The slice `wb_slice` gives SIGNOFF PASS
 (28 checks) on the final tree. The top `nemunas_wb` meets setup and hold in
 every mode, in the flow's own timing and in flat timing with the slices'
-netlists linked in. In its sign-off run of every check but the four timing
+netlists linked in. Its sign-off run of every check but the four timing
 audits gives SIGNOFF PARTIAL with 23 checks passed, slack among them in
 every mode at SS, TT and FF (99 of 99 items: setup 0 ps, hold +2.9 ps),
-routing, drc and lvs. The static drop misses, 2.49% on
-VDD and 2.43% on VSS against 1.8%, now that each slice's own power enters
-the top's analysis, and one pin of the `scan_en` tree is over the slew
-limit (0.363 ns against 0.32 ns); both stand open in `signoff/pending`.
+routing, drc and lvs. The static drop misses, 2.49% on VDD and 2.43% on
+VSS against 1.8%, now that each slice's own power enters the top's
+analysis, and one pin of the `scan_en` tree is over the slew limit
+(0.363 ns against 0.32 ns); both stand open in `signoff/pending`.
 The separate run of the four timing audits (clocks, sdc, constrained,
 exceptions) had not reported at this commit; their stand-ins pass.
 
