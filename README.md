@@ -117,8 +117,8 @@ The test command, which CI runs, is `.ci/run`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the slice's flow through global
 placement with equivalence and floorplan checks, the four-state reset run and
 the top's early sign-off. It ends with a line `N passed, N failed`.
-CI passed in a fresh clone with an empty home at commit `81b9faa`
-(5 passed, 0 failed, in 18 minutes).
+CI passed in a fresh clone with an empty home at commit `71ebe0b`
+(5 passed, 0 failed, in 15 minutes).
 
 `make final-slice`, `make final-top` and the other targets in
 `flow/*/rules.mk` rebuild every result from the committed files into
