@@ -20,8 +20,7 @@ Run                             Result
 Slice, whole sign-off           SIGNOFF PASS, 28 checks
 Top, all but the four audits    SIGNOFF PARTIAL: 23 checks pass,
                                 electrical and ir open (pending)
-Top, the four timing audits     not ended at this record (started at
-                                21:01, about three hours)
+Top, the four timing audits     stopped at 23:35 without a verdict
 Own checks                      all pass (section 3)
 ==============================  ==============================================
 
@@ -127,8 +126,13 @@ after the mean) is gone, since chain 135 now starts with the TAP's segment.
 4 What was not run or stays open
 ================================
 
-- Sign-off's four timing audits on the final layout: their run had not
-  ended when this record was written.
+- Sign-off's four timing audits on the final layout: their run
+  (``--only clocks,sdc,constrained,exceptions -j 3 --out
+  build/signoff/top_audit``) started at 21:01 and ran the audits of the
+  five modes one after another; func's audit began at 22:02 and was in its
+  second pass at 23:16. At that pace the five would have ended some six
+  hours after the start, past the session, so the run was stopped at 23:35
+  without a verdict.
 - The drop with the slices' power and the slew of the ``scan_en`` tree,
   above; both stand in ``signoff/pending``.
 - The flow's setup margin is 0 ps in its own timing.
