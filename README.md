@@ -25,7 +25,8 @@ VSS against 1.8%, now that each slice's own power enters the top's
 analysis, and one pin of the `scan_en` tree is over the slew limit
 (0.363 ns against 0.32 ns); both stand open in `signoff/pending`.
 The separate run of the four timing audits (clocks, sdc, constrained,
-exceptions) had not reported at this commit; their stand-ins pass.
+exceptions) audits the five modes one after another, some six hours, and
+was stopped after two and a half without a verdict; their stand-ins pass.
 
 The table gives the targets of the requirements against the figures
 measured, and names the run that made each figure. The layout figures come
