@@ -153,6 +153,14 @@ from I on it is the first net from the root within 40 um. On K, 53 taps
 went in behind the tree and 383 on the global routes, and the stage ended
 at -77.8 ps (total -3,563 ps).
 
+The tap step was tried on C's tree database before any run. Moving each
+buried SI pin straight onto the root net of its tree took setup from
+-0.0 to -549.0 ps: a chain hop from ``u_reset_sync`` to the east column
+then loaded the reset tree's root with some 700 um of wire (126 fF). With a
+buffer of its own at the chosen net's driver, and that net the one whose
+driver stood nearest the flop, 37 pins moved and setup stayed at -0.0 ps
+(hold +1.1 ps).
+
 Some functional inputs sit behind the same trees: on H the router's
 ``idle_q`` took a grant through the spine tree and twelve buffers back
 (-214.1 ps after routing). The taps were not carried over to functional

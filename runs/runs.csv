@@ -55,3 +55,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-correlation,242b9bf,top,groute,-77.8,-3563.1,-1.9,,,,,K: global route after the few-cell repair; first -366.1
 2026-12-20-top-correlation,242b9bf,top,route,-0.0,0.0,-1.7,,,,,K: detailed route
 2026-12-20-top-correlation,242b9bf,top,final,-0.0,0.0,0.2,,,,87974,K: SLVT of the top 51.5% to 27.6% (21000 swapped); the layout that sign-off judges
+2026-12-20-top-correlation,working copy,top,trial,-549.0,-598.0,,,,,,scan taps tried on C's tree database: SI pins moved onto their trees' roots
+2026-12-20-top-signoff-final,759c96b,slice,signoff,42.6,,3.7,,0,,16549,whole run on the final tree: SIGNOFF PASS 28 checks
+2026-12-20-top-signoff-final,759c96b,top,signoff,0.0,,2.9,,0,,88047,every check but the four audits: SIGNOFF PARTIAL 23 pass; ir VDD 2.49% VSS 2.43% and one slew pin 0.363 ns open
+2026-12-20-top-signoff-final,759c96b,top,audits,,,,,,,88047,clocks sdc constrained exceptions run stopped after two and a half hours without a verdict
