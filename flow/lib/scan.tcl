@@ -152,10 +152,13 @@ proc drop_drivers {net} {
     }
 }
 
-# Buffer from the chain's end to its scan output, on the last flop
-proc end_chain {chain net tail} {
-    set out_net [port_net "$::scan_out_port\[$chain\]"]
-    drop_drivers $out_net
+# Buffer from the chain's end to its scan output, on the last flop; the
+# port's net, unless given, is the port's own with its RTL drivers gone
+proc end_chain {chain net tail {out_net ""}} {
+    if {$out_net eq ""} {
+        set out_net [port_net "$::scan_out_port\[$chain\]"]
+        drop_drivers $out_net
+    }
     set master [[ord::get_db] findMaster $::scan_out_buffer]
     set buffer [odb::dbInst_create [block] $master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net

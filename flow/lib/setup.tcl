@@ -2,15 +2,7 @@
 # setup.tcl    kit, design and constraint reading for layout steps
 # ----------------------------------------------------------------------------
 
-proc env_value {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
-        error "setup.tcl: $name is not set"
-    }
-    return $default
-}
+source flow/lib/env.tcl
 
 set block_name  [env_value FLOW_BLOCK]
 set build_dir   [env_value FLOW_BUILD]

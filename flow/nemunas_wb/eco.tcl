@@ -38,21 +38,6 @@ read_spef $build_dir/$from_stage.spef
 
 lassign [report_violations before] setup hold slews loads
 
-# Chain 135 left the TAP's old scan-output net under the port's name, and
-# the netlist then joined it to the port with two drivers. It is renamed
-# on the routed database, where the name alone changes.
-foreach bterm [[block] getBTerms] {
-    set name [$bterm getName]
-    if {![regexp {^(.*)\[(\d+)\]$} $name -> base index] || $base ne $scan_out_port} {
-        continue
-    }
-    set stale [[block] findNet $name]
-    if {$stale ne "NULL" && $stale ne [$bterm getNet]} {
-        $stale rename "u_tap_scan_out_$index"
-        puts "eco: net $name renamed u_tap_scan_out_$index, apart from its port"
-    }
-}
-
 # Only SLVT cells with this much setup slack (ps) go back to LVT
 set swap_min_slack 100
 

@@ -5,18 +5,13 @@
 # instance path, so paths into, out of and inside the slices are timed on
 # one propagated tree. The run fails on any negative slack.
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "flat: $name is not set"
-    }
-    return $::env($name)
-}
+source flow/lib/env.tcl
 
-set mode       [setting FLAT_MODE]
-set sdc        [setting FLAT_SDC]
-set report     [setting FLAT_REPORT]
-set top_name   [setting FLAT_TOP]
-set slice_name [setting FLAT_SLICE]
+set mode       [env_value FLAT_MODE]
+set sdc        [env_value FLAT_SDC]
+set report     [env_value FLAT_REPORT]
+set top_name   [env_value FLAT_TOP]
+set slice_name [env_value FLAT_SLICE]
 set corners    {ss ff}
 
 # A cut of the core clock's period, to see the check fail: each value the
@@ -35,26 +30,26 @@ if {[info exists ::env(FLAT_PERIOD_SCALE)]} {
 # ----------------------------------------------------------------------------
 
 define_corners {*}$corners
-read_lef [setting KIT_TECH_LEF]
-foreach lef [concat [setting KIT_CELL_LEFS] [setting MACRO_LEFS]] {
+read_lef [env_value KIT_TECH_LEF]
+foreach lef [concat [env_value KIT_CELL_LEFS] [env_value MACRO_LEFS]] {
     read_lef $lef
 }
 foreach corner $corners {
     set upper [string toupper $corner]
-    foreach lib [concat [setting KIT_LIBS_$upper] [setting MACRO_LIBS_$upper]] {
+    foreach lib [concat [env_value KIT_LIBS_$upper] [env_value MACRO_LIBS_$upper]] {
         read_liberty -corner $corner $lib
     }
 }
-read_verilog [setting FLAT_TOP_NETLIST]
-read_verilog [setting FLAT_SLICE_NETLIST]
+read_verilog [env_value FLAT_TOP_NETLIST]
+read_verilog [env_value FLAT_SLICE_NETLIST]
 link_design -hier $top_name
 
 # The slices' instance names come from the top's netlist, since the
 # timer's cell queries see only the flattened leaf cells
-set handle [open [setting FLAT_TOP_NETLIST]]
+set handle [open [env_value FLAT_TOP_NETLIST]]
 set slices [lmap {match name} [regexp -all -inline -line "^\\s*$slice_name\\s+(\\S+)\\s*\\(" [read $handle]] {set name}]
 close $handle
-puts "flat: [llength $slices] copies of $slice_name linked from [setting FLAT_SLICE_NETLIST]"
+puts "flat: [llength $slices] copies of $slice_name linked from [env_value FLAT_SLICE_NETLIST]"
 if {![llength $slices]} {
     error "flat: no instance of $slice_name"
 }
@@ -68,10 +63,10 @@ if {![llength $slices]} {
 # parasitics read again.
 proc read_parasitics {with_slices} {
     foreach corner $::corners {
-        read_spef -corner $corner [setting FLAT_TOP_SPEF]
+        read_spef -corner $corner [env_value FLAT_TOP_SPEF]
         if {$with_slices} {
             foreach slice $::slices {
-                read_spef -corner $corner -path $slice [setting FLAT_SLICE_SPEF]
+                read_spef -corner $corner -path $slice [env_value FLAT_SLICE_SPEF]
             }
         }
     }

@@ -240,14 +240,12 @@ for {set chain $slice_chain_count} {$chain < $chain_count} {incr chain} {
         set bterm [[block] findBTerm "$scan_out_port\[$chain\]"]
         set in_net [$bterm getNet]
         $bterm disconnect
+        # Under the port's name, the netlist would join the old net to the
+        # port, with two drivers
+        $in_net rename "u_tap_scan_out_$chain"
         set out_net [odb::dbNet_create [block] "scan_out_net_$chain"]
         $bterm connect $out_net
-        set last_net [chain_through $in_net $order scan_source]
-        set buffer [odb::dbInst_create [block] [$database findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
-        [$buffer findITerm A] connect $last_net
-        [$buffer findITerm Y] connect $out_net
-        $buffer setLocation {*}[[lindex $order end] getLocation]
-        $buffer setPlacementStatus PLACED
+        end_chain $chain [chain_through $in_net $order scan_source] [lindex $order end] $out_net
     } else {
         end_chain $chain [chain_through $in_net $order scan_source] [lindex $order end]
     }

@@ -180,6 +180,7 @@ set scan_tap_segment        u_tap.regs*
 
 # Lockup latch ahead of each slice chain, open while clk is low
 set scan_lockup_cell        DLLx1_ASAP7_75t_L
+set scan_lockup_clock       clk
 
 # Flops with at least this many loads feed the next SI through a buffer
 set scan_isolate_fanout     16
@@ -192,7 +193,6 @@ set scan_untangle_steps     2
 # A tap's source is the first net from the root whose driver stands this
 # close to the flop (um)
 set scan_tap_reach          40
-set scan_lockup_clock       clk
 
 # ----------------------------------------------------------------------------
 # Clock tree

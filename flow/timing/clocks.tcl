@@ -2,34 +2,29 @@
 # clocks.tcl    clock tree, clock slew and port register arrivals
 # ----------------------------------------------------------------------------
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "clocks: $name is not set"
-    }
-    return $::env($name)
-}
+source flow/lib/env.tcl
 
-set block       [setting CLOCKS_BLOCK]
-set mode        [setting CLOCKS_MODE]
-set sdc         [setting CLOCKS_SDC]
-set corner      [setting CLOCKS_CORNER]
-set db_file     [setting CLOCKS_DB]
-set spef_file   [setting CLOCKS_SPEF]
-set report      [setting CLOCKS_REPORT]
-set slew_corner [setting CLOCKS_SLEW_CORNER]
-set slew_limit  [setting CLOCKS_SLEW_LIMIT]
-set skew_share  [setting CLOCKS_SKEW_SHARE]
-set skew_floor  [setting CLOCKS_SKEW_FLOOR]
+set block       [env_value CLOCKS_BLOCK]
+set mode        [env_value CLOCKS_MODE]
+set sdc         [env_value CLOCKS_SDC]
+set corner      [env_value CLOCKS_CORNER]
+set db_file     [env_value CLOCKS_DB]
+set spef_file   [env_value CLOCKS_SPEF]
+set report      [env_value CLOCKS_REPORT]
+set slew_corner [env_value CLOCKS_SLEW_CORNER]
+set slew_limit  [env_value CLOCKS_SLEW_LIMIT]
+set skew_share  [env_value CLOCKS_SKEW_SHARE]
+set skew_floor  [env_value CLOCKS_SKEW_FLOOR]
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
-read_lef [setting KIT_TECH_LEF]
-foreach lef [concat [setting KIT_CELL_LEFS] [setting MACRO_LEFS] [setting CLOCKS_BLOCK_LEFS]] {
+read_lef [env_value KIT_TECH_LEF]
+foreach lef [concat [env_value KIT_CELL_LEFS] [env_value MACRO_LEFS] [env_value CLOCKS_BLOCK_LEFS]] {
     read_lef $lef
 }
-foreach lib [concat [setting KIT_LIBS_$corner] [setting MACRO_LIBS_$corner] [setting CLOCKS_BLOCK_LIBS_$corner]] {
+foreach lib [concat [env_value KIT_LIBS_$corner] [env_value MACRO_LIBS_$corner] [env_value CLOCKS_BLOCK_LIBS_$corner]] {
     read_liberty $lib
 }
 read_db $db_file

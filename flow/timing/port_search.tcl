@@ -2,16 +2,11 @@
 # port_search.tcl    time path searches from and to the top's ports
 # ----------------------------------------------------------------------------
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "port_search: $name is not set"
-    }
-    return $::env($name)
-}
+source flow/lib/env.tcl
 
-set sdc    [setting SEARCH_SDC]
-set spef   [setting SEARCH_SPEF]
-set sample [setting SEARCH_SAMPLE]
+set sdc    [env_value SEARCH_SDC]
+set spef   [env_value SEARCH_SPEF]
+set sample [env_value SEARCH_SAMPLE]
 set start  [clock milliseconds]
 
 proc seconds {since} {
@@ -27,14 +22,14 @@ proc step {text} {
 # Design at SS
 # ----------------------------------------------------------------------------
 
-read_lef [setting KIT_TECH_LEF]
-foreach lef [concat [setting KIT_CELL_LEFS] [setting MACRO_LEFS] [setting SEARCH_BLOCK_LEF]] {
+read_lef [env_value KIT_TECH_LEF]
+foreach lef [concat [env_value KIT_CELL_LEFS] [env_value MACRO_LEFS] [env_value SEARCH_BLOCK_LEF]] {
     read_lef $lef
 }
-foreach lib [concat [setting KIT_LIBS_SS] [setting MACRO_LIBS_SS] [setting SEARCH_BLOCK_LIB_SS]] {
+foreach lib [concat [env_value KIT_LIBS_SS] [env_value MACRO_LIBS_SS] [env_value SEARCH_BLOCK_LIB_SS]] {
     read_liberty $lib
 }
-read_def [setting SEARCH_DEF]
+read_def [env_value SEARCH_DEF]
 step "design read"
 
 # Constraints between two readings of the wires, as sign-off reads them
