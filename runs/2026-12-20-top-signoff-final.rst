@@ -123,7 +123,21 @@ not traced. The
 capture miss of the own clocks check (``scan_out[135]`` launched 124.3 ps
 after the mean) is gone, since chain 135 now starts with the TAP's segment.
 
-4 What was not run or stays open
+4 Rebuilt after a mend
+======================
+
+After these runs, the rename of the TAP's old scan-output net moved from
+the ECO into the scan stitch (commit ``12e322f``), with two changes that do
+not touch the layout. Both levels were rebuilt from their netlists at eight
+threads. The slice's final DEF is byte for byte the same. The top's cells,
+supply wires and every net's pins and wires are the same, and every stage
+reads the same timing, but its nets are named and numbered differently (the
+port net of ``scan_out[135]`` now carries the port's name), so the DEF and
+netlist differ in names. On the rebuilt top, ``make scan-top``, ``make
+flat-top-func`` and ``make clocks-top`` in capture at SS pass; sign-off was
+not run again on it.
+
+5 What was not run or stays open
 ================================
 
 - Sign-off's four timing audits on the final layout: their run

@@ -30,7 +30,9 @@ was stopped after two and a half without a verdict; their stand-ins pass.
 
 The table gives the targets of the requirements against the figures
 measured, and names the run that made each figure. The layout figures come
-from the layout of commit `759c96b` (`runs/2026-12-20-top-signoff-final.rst`).
+from the layout of commit `759c96b` (`runs/2026-12-20-top-signoff-final.rst`);
+the flow of the current commit rebuilds the same cells and wires with the
+top's nets named differently, and sign-off was not run again on that.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
