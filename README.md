@@ -120,8 +120,8 @@ The test command, which CI runs, is `.ci/run`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the slice's flow through global
 placement with equivalence and floorplan checks, the four-state reset run and
 the top's early sign-off. It ends with a line `N passed, N failed`.
-CI passed in a fresh clone with an empty home at commit `71ebe0b`
-(5 passed, 0 failed, in 15 minutes).
+CI passed in a fresh clone with an empty home at commit `cc76861`
+(5 passed, 0 failed, in 16 minutes).
 
 `make final-slice`, `make final-top` and the other targets in
 `flow/*/rules.mk` rebuild every result from the committed files into
