@@ -118,6 +118,93 @@ proc bare_inputs {} {
     return $bare
 }
 
+# Slew on the trees that every mode holds constant
+# The flow's timing holds the test ports' and the MBIST enable's trees
+# constant, so the repairs on the routes never see them, yet sign-off's slew
+# limit holds there too: a 120 um spine hop behind a BUFx2 of the scan_en tree
+# reached 363 ps against 320. With the case analysis freed, each driver on
+# those trees goes up one buffer size at a time while a load of its net is
+# over the kit's limit of 320 ps less the design repair's margin.
+set held_slew_target [expr {320.0 * (1.0 - $repair_slew_margin / 100.0)}]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc held_tree_nets {} {
+    set todo [get_nets -of_objects [get_ports $::case_ports]]
+    foreach pin [get_pins -of_objects [get_cells $::case_registers] -filter "direction == output"] {
+        lappend todo [get_nets -of_objects $pin]
+    }
+    set nets {}
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        lappend nets $net
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                lappend todo {*}[get_nets -quiet -of_objects \
+                    [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $nets
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# A larger driver loads its parent net more, so the trees are walked again
+# until a pass changes nothing
+proc repair_held_slews {} {
+    free_case_analysis
+    set resized 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set before $resized
+        foreach net [held_tree_nets] {
+            repair_net_slew $net resized
+        }
+        if {$resized == $before} {
+            break
+        }
+    }
+    puts "eco: $resized resizes on the held trees"
+    read_constraints
+    add_port_margins
+}
+
+proc repair_net_slew {net count_name} {
+    upvar $count_name resized
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return
+    }
+    set cell [get_cells -of_objects $driver]
+    while {[set slew [worst_load_slew $net]] > $::held_slew_target} {
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size flavour]} {
+            puts [format "eco: %s (%s) drives %.1f ps, not a buffer" [get_full_name $cell] $master $slew]
+            return
+        }
+        set next [expr {[lsearch -exact $::buffer_sizes $size] + 1}]
+        if {$next == 0 || $next >= [llength $::buffer_sizes]} {
+            puts [format "eco: %s (%s) drives %.1f ps, no larger buffer" [get_full_name $cell] $master $slew]
+            return
+        }
+        set larger [lindex $::buffer_sizes $next]$flavour
+        replace_cell [get_full_name $cell] $larger
+        incr resized
+        puts [format "eco: %s %s -> %s, %.1f -> %.1f ps" [get_full_name $cell] $master $larger \
+            $slew [worst_load_slew $net]]
+    }
+}
+
 set wants_setup [expr {"setup" in $repairs && $setup < $eco_setup_margin}]
 set wants_hold  [expr {"hold" in $repairs && $hold < $hold_margin}]
 set wants_power [expr {"power" in $repairs}]
@@ -160,6 +247,11 @@ if {$wants_setup || $wants_hold || $wants_power || $wants_edits} {
         }
     }
     repair_timing -hold -hold_margin $hold_margin {*}[run_hook eco_repair hold]
+
+    # Drivers on the held trees up a size while a load is over the target
+    if {$wants_edits} {
+        repair_held_slews
+    }
 
     legalize_changed $before footprint
     unroute_changed $before footprint
