@@ -29,7 +29,7 @@ build/views build/logs:
 # one run at a time, and the project's own checks of the routed netlists.
 # Every step runs; the target fails if any of them failed.
 
-SIGNOFF_STEPS := signoff-slice signoff-top \
+SIGNOFF_STEPS := signoff-slice signoff-top ir-top \
   scan-slice scan-top scan-faults mbist-slice mbist-top vt-slice vt-top reset-x flat-top \
   check-slice check-top clocks-top
 

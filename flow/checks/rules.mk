@@ -250,3 +250,58 @@ $(addprefix flat-top-,$(FLAT_MODES)): flat-top-%:
 	@mkdir -p $(FLAT_BUILD)
 	$(call pnr,flow/nemunas_wb/flat.tcl,$(FLAT_BUILD)/$*.log,3,$(FLAT_CPUS))
 	@grep '^flat:' $(FLAT_BUILD)/$*.log
+
+# ----------------------------------------------------------------------------
+# Static drop of the top
+# ----------------------------------------------------------------------------
+# Sign-off's solver takes each slice's current into one node of each of its
+# supply pins, on the slice's centre line. This run solves the same grid
+# with the same instance powers, feed points and resistances, which it takes
+# from sign-off's drop check, and the layout tool's solver spreads a slice's
+# current over all the nodes of its pins. IR_LIMIT=1.0 tightens the limit,
+# to see the check fail.
+
+IR_BUILD   := $(CHECKS_BUILD)/ir-top
+IR_DB      ?= build/nemunas_wb/6_final.odb
+IR_SIGNOFF ?= build/signoff/nemunas_wb/ir
+IR_CPUS    ?= 12-13
+
+.PHONY: ir-top ir-top-inputs ir-top-VDD ir-top-VSS
+
+ir-top: ir-top-VDD ir-top-VSS
+	python3 scripts/ir_top.py check --limits signoff/nemunas_wb.limits.toml --out $(IR_BUILD) \
+	  $(if $(IR_LIMIT),--limit $(IR_LIMIT))
+
+ir-top-inputs:
+	$(call check_inputs,$(IR_DB) $(IR_SIGNOFF)/VDD.tcl)
+	python3 scripts/ir_top.py inputs --config signoff/nemunas_wb.toml --signoff-ir $(IR_SIGNOFF) --out $(IR_BUILD)
+
+ir-top-VDD ir-top-VSS: export IR_DB := $(IR_DB)
+ir-top-VDD ir-top-VSS: export IR_INPUTS := $(IR_BUILD)
+ir-top-VDD ir-top-VSS: export IR_OUT := $(IR_BUILD)
+ir-top-VDD ir-top-VSS: ir-top-%: ir-top-inputs
+	$(call pnr,flow/nemunas_wb/ir.tcl,$(IR_BUILD)/$*.log,2,$(IR_CPUS))
+
+ir-top-%: export IR_NET = $*
+
+# ----------------------------------------------------------------------------
+# Timing audits of the top, a mode a run
+# ----------------------------------------------------------------------------
+# Sign-off's audit behind clocks, sdc, constrained and exceptions takes 60
+# to 90 minutes a mode on the routed top, and a run of the top's own
+# configuration audits the five modes one after another. Each mode here
+# gets a copy of that configuration with the other modes left out, and the
+# five runs go side by side (make -j5 audit-top).
+
+AUDIT_BUILD  := build/audit
+AUDIT_MODES  := func mbist shift capture tap
+AUDIT_CHECKS := clocks,sdc,constrained,exceptions
+
+.PHONY: audit-top $(addprefix audit-top-,$(AUDIT_MODES))
+
+audit-top: $(addprefix audit-top-,$(AUDIT_MODES))
+
+$(addprefix audit-top-,$(AUDIT_MODES)): audit-top-%:
+	$(call check_inputs,build/nemunas_wb/1_synth.v build/nemunas_wb/6_final.def build/nemunas_wb/6_final.gds)
+	python3 scripts/mode_config.py --config signoff/nemunas_wb.toml --mode $* --out $(AUDIT_BUILD)/nemunas_wb_$*.toml
+	signoff run $(AUDIT_BUILD)/nemunas_wb_$*.toml --only $(AUDIT_CHECKS) -j 1 --out build/signoff/audit_$*
