@@ -656,12 +656,24 @@ carry power only.
 10.6 Slices' current
 --------------------
 
-The derivation above covers the top's own cells. Each slice draws its own
-19.5 mW through the top's M9, M8 and M7 straps to its M6 pins, 156 mW for
-the eight, and sign-off's analysis of the top counts it once the slice's
-own run stands beside the top's. With it the top reads 2.49% on VDD and
-2.43% on VSS on the final layout, against 1.8%, so the upper grid over the
-slices is not yet sized for that current (*Run 2026-12-20: top, IR drop*).
+Each slice draws its own 19.5 mW (27.8 mA a rail) through the top's M9, M8
+and M7 straps into its eleven M6 pins a net, 156 mW for the eight. Inside
+the slice the current is drawn along those pins, and the top's M7 straps
+cross each of them every 10 um, so it leaves the top's grid over about 140
+vias a rail in each slice, some 0.2 mA each. Solved that way, with the
+workload's powers and the bumps' feed points, the drop at the slices' pins
+is 0.85% (VDD) and 0.83% (VSS), and the worst pins of the die stay the top's
+own in the west head, 1.53% and 1.67% (``make ir-top``).
+
+The solver that sign-off runs takes each slice's current into one node on
+each supply pin, on the slice's centre line, 2.53 mA a node. The M6 piece
+beside such a node alone then drops 8.0 mV, so sign-off reads 2.49% and
+2.43% at the slices' centres. No strap above M6 removes that drop, and the
+grid is not shaped for it (*Run 2026-12-21: top, IR drop at the slices*).
+
+With the slice's own drop added (0.30% and 0.41%) and both scaled to 1.25
+times the workload's power, the requirement's figure is 2.29% on VDD and
+2.60% on VSS, against 3%.
 
 11 Sizes and RTL freeze
 =======================
