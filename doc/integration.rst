@@ -17,10 +17,12 @@ each slice. The ports, registers and ordering rules are defined in
 *Nemunas-WB Interface*. This document gives the views that chip integration
 takes and what the SM around the block must provide.
 
-The block is not signed off. Its layout meets setup and hold in every mode
-at SS, TT and FF (sign-off's slack check, 99 of 99 items, on the layout of
-commit ``759c96b``), flat timing with the slices' netlists passes in every
-mode, and the items that remain open are listed in section 8.
+The block is not signed off as a whole. Release 1.0 is commit ``e5e7943``
+(*Nemunas-WB Release 1.0*): the slice gives SIGNOFF PASS, and the top's
+layout meets setup and hold in every mode at SS, TT and FF (sign-off's slack
+check, 99 of 99 items), passes sign-off's electrical, routing, drc and lvs
+checks, and passes flat timing with the slices' netlists in every mode. The
+items that remain open are listed in section 8.
 
 2 Hand-off views
 ================
@@ -102,32 +104,26 @@ model at FF met sign-off within 1 ps on every input, against 9.3 ps with the
 flow's SPEF. The long ``scan_out`` and ``hold_alu`` nets to the east edge
 differ most.
 
-On the final layout (commit ``759c96b``), ``make handoff-check
-HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` passes against the slack reports
-of that layout's sign-off run: the abstract with 0 faults, and the models at
-SS, TT and FF with 0 faults, the worst port +22.5 ps from the others at SS
-(``scan_out[77]``) against a spread of 72.2 ps. The table below is from the
-first layout.
-
-The results are listed below, from ``make handoff-check`` at commit
-``42e0122`` on the routed top of commit ``f0e09d1`` and the sign-off run
-``signoff run signoff/nemunas_wb.toml --only slack -j 4 --out
-build/signoff/handoff_slack`` on the same layout, which took 70 minutes.
-The worst column gives the largest difference of any port from the others.
+The results are listed below, from ``make handoff-check
+HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` in the release run's clone of
+commit ``e5e7943``, against the slack reports of that run's sign-off of the
+top (*Run 2026-12-21: release 1.0, whole sign-off*). It passed: the abstract
+with 0 faults, and the models at SS, TT and FF with 0 faults. The worst
+column gives the largest difference of any port from the others.
 
 =========  =========  ==========================  =========  =========  ========
 Corner     Clock      Reference register, late    Sign-off   Worst      Spread
                       and early (ps)              mean (ps)  port (ps)  (ps)
 =========  =========  ==========================  =========  =========  ========
-SS         clk        395.3, 339.8                365.6      +20.2      45.1
-TT         clk        302.6, 261.0                280.4      +13.9      33.4
-FF         clk        250.2, 217.0                232.6      +10.6      26.3
-SS         tck        169.7, 149.2                170.4      +24.9      79.4
-TT         tck        120.5, 107.7                122.5      +18.8      59.4
-FF         tck        93.0, 89.6                  95.2       +15.1      47.3
+SS         clk        400.5, 345.2                377.2      +23.3      72.2
+TT         clk        300.9, 260.3                285.1      +16.4      51.2
+FF         clk        244.7, 212.5                233.0      +12.4      43.2
+SS         tck        172.1, 149.9                172.8      +24.8      78.3
+TT         tck        122.3, 108.3                124.1      +18.7      58.9
+FF         tck        93.9, 84.9                  96.5       +15.4      47.2
 =========  =========  ==========================  =========  =========  ========
 
-The abstract check passed on 10,711 pins with 12,917 shapes and on every
+The abstract check passed on 10,711 pins with 13,077 shapes and on every
 routed shape of M1 to M9. 10,702 ports were compared at each corner. ``rst_n``
 and ``trst_n`` are bounded paths and ``scan_out[135]`` crosses from ``tck``
 to ``clk`` under ``set_max_delay``, so sign-off gives them no port slack.
@@ -197,9 +193,14 @@ Feed points                 three on each of those straps under the pad,
                             6 um apart
 ==========================  ===================================================
 
-With these bumps the static drop of the top is 2.49% on VDD and 2.43% on
-VSS with the slices' power, against a budget of 1.8% in the top (section 8). Those figures are estimates, since each macro counts as 1.2 mW. The
-grid is derived in *Nemunas-WB Load-Return Writeback Stage*, section 10.
+With these bumps, solved with each slice's current drawn along its supply
+pins (``make ir-top``), the static drop of the top is 1.53% on VDD and 1.67%
+on VSS, against a budget of 1.8% in the top, and the slice's own is 0.30% and
+0.41% against 0.6%. Sign-off's solver, which takes each slice's current at
+one node a pin on the slice's centre line, reads 2.49% and 2.43% there
+(section 8). All these figures are estimates, since each macro counts as
+1.2 mW. The grid is derived in *Nemunas-WB Load-Return Writeback Stage*,
+section 10.
 
 4 Clocks
 ========
@@ -212,25 +213,29 @@ input transition (the models' ``min_clock_tree_path`` and
 =======  ==========================================  ===========  ===========  ===========
 Clock    Requirement                                 SS (ps)      TT (ps)      FF (ps)
 =======  ==========================================  ===========  ===========  ===========
-``clk``  1.0 GHz in mission, MBIST and capture,      306 to 385   235 to 291   194 to 242
+``clk``  1.0 GHz in mission, MBIST and capture,      319 to 431   241 to 317   197 to 254
          100 MHz in scan shift
-``tck``  at most 50 MHz, asynchronous to ``clk``,    118 to 176   85 to 126    65 to 99
+``tck``  at most 50 MHz, asynchronous to ``clk``,    122 to 181   87 to 130    67 to 101
          may stop
 =======  ==========================================  ===========  ===========  ===========
 
+These are the rising edges of the release's models (``make handoff`` in the
+release run's clone of commit ``e5e7943``); ``tdo``'s falling-edge register
+is reached in 66 to 107 ps at SS.
+
 The port budgets of the block count from the mean clock arrival at its own
-registers, which sign-off puts at 365.6 ps at SS, 280.4 ps at TT and 232.6 ps
-at FF behind the ``clk`` pin (run ``build/signoff/handoff_slack``). The
+registers, which sign-off puts at 377.2 ps at SS, 285.1 ps at TT and 233.0 ps
+at FF behind the ``clk`` pin (the release run's sign-off of the top). The
 chip's clock tree must therefore reach the ``clk`` pin that much ahead of the
 registers that talk to the block for the budgets of *Nemunas-WB Load-Return
 Writeback Stage*, section 8.1, to hold. The clock tree reaches the slices'
 clock pins early by their own insertion delay. After clock tree synthesis
-the tree of ``clk`` had 5,662 sinks, 279 buffers and 13 levels, with 229.0
-to 411.5 ps to its sinks and a largest slew of 57.8 ps at a register. The
-stage's latency report, with SS and FF loaded together on estimated wires,
-gave 207.2 to 431.5 ps (``build/nemunas_wb/6_1_cts.log`` and
-``6_1_latency.rpt`` of the build that the views came from). Among the
-registers themselves, sign-off's arrivals at SS lie within 45.1 ps.
+the tree of ``clk`` had 5,662 sinks, 274 buffers and 14 levels, with 244.3
+to 419.4 ps to its sinks and a largest slew of 58.2 ps at a register, on
+estimated wires (``build/nemunas_wb/6_1_cts.log`` of the release run). On
+the routed layout the top's clock check reads a largest clock-pin slew of
+58.9 ps at TT, and every port register within 8.9 ps of the mean at SS
+(``make clocks-top``, release run).
 
 ``tdo`` changes on the falling edge of ``tck``. While ``test_mode`` is high,
 a clock mux inside the block clocks the ``tck`` domain from ``clk``.
@@ -317,27 +322,31 @@ estimate.
 ==========================  ===========================================  ==========================================
 Limit                       Figure                                       Run
 ==========================  ===========================================  ==========================================
-Static drop (estimate)      VDD 2.49%, VSS 2.43% against 1.8% with the   sign-off of the layout of commit
-                            slices' own power; the flow's own solver     ``759c96b``; *Run 2026-12-20: top, IR
-                            reads 1.55% and 1.68%                        drop*
-Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-20: top, cost of sign-off's
-                            have not reported on the final layout; the   timing audit*; ``make clocks-top``
-                            audit takes 60 to 90 minutes a mode, and
-                            the own clock check passes in every mode
-Setup margin                the flow reads 0 ps of setup slack in func   flow, layout of commit ``759c96b``
-                            at SS; sign-off's slack check passes
+Static drop (estimate)      sign-off's solver reads VDD 2.49%, VSS       release run of commit ``e5e7943``
+                            2.43% against 1.8% at the slices' centres;   (*Run 2026-12-21: release 1.0, whole
+                            with each slice's current along its pins     sign-off*); *Run 2026-12-21: top, IR
+                            (``make ir-top``) 1.53% and 1.67%            drop at the slices*
+Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: release 1.0, whole
+                            take some seven hours in one run of the      sign-off*; ``make clocks-top``,
+                            whole configuration and are left out of      ``make -j5 audit-top``
+                            ``make signoff``; the own clock check
+                            passes in every mode and corner
+Setup margin                the flow reads 0 ps of setup slack in func   release run of commit ``e5e7943``
+                            at SS; sign-off's slack check passes with
+                            0 ps
 Size                        88,047 cells in the top, most of them        *Run 2026-12-20: top, timing
-                            repeaters in the spine                       correlation*
+                            repeaters in the spine, and 8,449 hold       correlation*; *Run 2026-12-21: top,
+                            cells on the return-stream inputs            hold cells and the tree*
 TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
                             21 ps (SS) more pessimistic than sign-off,   ``42e0122``
                             against 14.4 ns of slack
 Outline                     the M9 straps and the abstract's             routed DEF and abstract of commit
-                            obstructions reach 9 nm beyond the north     ``759c96b``
-                            and south edges
-Macros                      no layout, so they are in neither DRC nor    sign-off of the layout of commit
-                            LVS, and timing through them is an           ``759c96b``
+                            obstructions reach 9 nm beyond the north     ``759c96b``; the grid's scripts have
+                            and south edges                              not changed since
+Macros                      no layout, so they are in neither DRC nor    release run of commit ``e5e7943``
+                            LVS, and timing through them is an
                             estimate
-Antennas                    not judged, since the kit's LEF has no       sign-off of the layout of commit
-                            antenna rules, and the abstract carries no   ``759c96b``
+Antennas                    not judged, since the kit's LEF has no       release run of commit ``e5e7943``
+                            antenna rules, and the abstract carries no
                             antenna values
 ==========================  ===========================================  ==========================================

@@ -59,3 +59,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-20-top-signoff-final,759c96b,slice,signoff,42.6,,3.7,,0,,16549,whole run on the final tree: SIGNOFF PASS 28 checks
 2026-12-20-top-signoff-final,759c96b,top,signoff,0.0,,2.9,,0,,88047,every check but the four audits: SIGNOFF PARTIAL 23 pass; ir VDD 2.49% VSS 2.43% and one slew pin 0.363 ns open
 2026-12-20-top-signoff-final,759c96b,top,audits,,,,,,,88047,clocks sdc constrained exceptions run stopped after two and a half hours without a verdict
+2026-12-21-top-drop-slices,759c96b,top,ir,,,,,,,88047,make ir-top with each slice's current along its pins: VDD 1.53% VSS 1.67%; sign-off's solver 2.49% and 2.43% at the slices' centres
+2026-12-21-release-1.0,e5e7943,slice,signoff,42.6,,3.7,,0,2476.6,16549,make signoff from a clean clone: SIGNOFF PASS 29 checks
+2026-12-21-release-1.0,e5e7943,top,signoff,0.0,,2.9,,0,10787.1,88047,SIGNOFF PARTIAL 25 passed; ir open as the command's limit; four audits not run; worst slew 0.208 ns; every own check passed
+2026-12-21-release-1.0,e5e7943,top,audits,,,,,,,88047,whole configuration tried again with sign-off 1.6d: stopped after 51 minutes at some 600 lines a minute a mode (about seven hours in all)
+2026-12-21-top-hold-cells,e5e7943,top,cts,-0.0,0.0,6.0,,,,,tree stage of the release flow: 7565 hold cells; trials of the tree builder's options there raised them (up to 9375)
+2026-12-21-top-hold-cells,working copy,top,final,-0.6,-0.6,2.9,,,,85742,hold delay once at each return-stream input's fork; 6672 hold cells; not landed
+2026-12-21-top-gap-trials,working copy,top,groute,-364.8,-238540.7,-3.3,,,,,signal estimates from the layout tool's own values: placement -416.5 ps; first global route as the base's; stopped in routing
+2026-12-21-top-gap-trials,working copy,top,groute,-371.6,-149645.2,-8.4,,,,,drop bands 12.0 um: first overflow 576619 tracks against 648742; after repair -186.1 ps; stopped after the global-route stage
