@@ -287,17 +287,28 @@ ir-top-%: export IR_NET = $*
 # ----------------------------------------------------------------------------
 # Timing audits of the top, a mode a run
 # ----------------------------------------------------------------------------
-# Sign-off's audit behind clocks, sdc, constrained and exceptions takes 60
-# to 90 minutes a mode on the routed top, and a run of the top's own
-# configuration audits the five modes one after another. Each mode here
-# gets a copy of that configuration with the other modes left out, and the
-# five runs go side by side (make -j5 audit-top).
+# Sign-off's audit behind clocks, sdc, constrained and exceptions takes
+# about 70 minutes a mode on the routed top with five side by side, and a
+# run of the top's own configuration audits two modes at a time, some seven
+# hours. Each mode here gets a copy of that configuration with the other
+# modes left out, and the five runs go side by side (make -j5 audit-top).
+
+# A copy with one mode fails, by construction, the items that judge across
+# modes (limits of the other modes unmatched, shift's period against the
+# target, scan_en held in every mode, exceptions that match only in other
+# modes). Those are judged by the early run on the routed DEF, which reads
+# every mode at once with ideal clocks (make early-final-top, about 25
+# minutes).
 
 AUDIT_BUILD  := build/audit
 AUDIT_MODES  := func mbist shift capture tap
 AUDIT_CHECKS := clocks,sdc,constrained,exceptions
 
-.PHONY: audit-top $(addprefix audit-top-,$(AUDIT_MODES))
+.PHONY: audit-top $(addprefix audit-top-,$(AUDIT_MODES)) early-final-top
+
+early-final-top:
+	$(call check_inputs,build/nemunas_wb/6_final.def)
+	signoff run signoff/nemunas_wb.toml --early build/nemunas_wb/6_final.def --out build/signoff/nemunas_wb.early_final
 
 audit-top: $(addprefix audit-top-,$(AUDIT_MODES))
 
