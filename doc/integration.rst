@@ -325,12 +325,17 @@ Limit                       Figure                                       Run
 Static drop (estimate)      sign-off's solver reads VDD 2.49%, VSS       release run of commit ``e5e7943``
                             2.43% against 1.8% at the slices' centres;   (*Run 2026-12-21: release 1.0, whole
                             with each slice's current along its pins     sign-off*); *Run 2026-12-21: top, IR
-                            (``make ir-top``) 1.53% and 1.67%            drop at the slices*
+                            (``make ir-top``) 1.53% and 1.67%; with the  drop at the slices*
+                            slice's supply shapes in segments, sign-off
+                            reads 1.41% and 1.38%
 Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: release 1.0, whole
                             take some seven hours in one run of the      sign-off*; ``make clocks-top``,
-                            whole configuration and are left out of      ``make -j5 audit-top``
-                            ``make signoff``; the own clock check
-                            passes in every mode and corner
+                            whole configuration and are left out of      ``make -j5 audit-top``, ``make
+                            ``make signoff``; a mode a run they pass     early-final-top``
+                            every item that one mode decides, all
+                            modes at once with ideal clocks they pass,
+                            and the own clock check passes in every
+                            mode and corner
 Setup margin                the flow reads 0 ps of setup slack in func   release run of commit ``e5e7943``
                             at SS; sign-off's slack check passes with
                             0 ps

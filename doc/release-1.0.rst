@@ -42,10 +42,13 @@ Item                               Sign-off                                    O
 =================================  ==========================================  ==========================================
 ir, drop/VDD and drop/VSS          open: 2.49% and 2.43% against 1.8%, at      ``make ir-top``: 1.53% and 1.67%, pass;
                                    the slices' centres, where the solver       the top's own worst pins read 1.51% and
-                                   takes each slice's current                  1.48% in sign-off's run
+                                   takes each slice's current                  1.48% in sign-off's run; with the slice's
+                                                                               supply shapes in segments, 1.41% and
+                                                                               1.38% in sign-off's check
 clocks, sdc, constrained,          not run: the whole configuration's          ``make clocks-top``: pass in every mode
 exceptions                         timing audit takes some seven hours         at SS, TT and FF; ``make -j5
-                                                                               audit-top``, a mode a run (section 4)
+                                                                               audit-top`` and ``make
+                                                                               early-final-top`` (section 4)
 =================================  ==========================================  ==========================================
 
 The project's own checks of the routed netlists all passed in the same run:
@@ -59,10 +62,16 @@ the floorplan checks of both levels.
 4 The timing audits
 ===================
 
-Since ``make signoff`` leaves the four audits out, ``make -j5 audit-top``
-ran them on the same layout, with each mode in a copy of the top's
-configuration. Its verdicts are in *Run 2026-12-21: release 1.0, whole
-sign-off*, section 5.
+Since ``make signoff`` leaves the four audits out, they were judged on the
+same layout by the stand-ins: ``make -j5 audit-top`` (each mode alone in a
+copy of the top's configuration) passed clocks in every mode and every
+item of sdc, constrained and exceptions that one mode decides, and failed
+only the items that judge across modes, which a one-mode copy fails by
+construction; ``make early-final-top`` (all modes at once, ideal clocks)
+passed sdc (48 items), constrained (40) and exceptions (3). A run of the
+whole configuration was tried and stopped: it audits two modes at a time,
+some seven hours (*Run 2026-12-21: release 1.0, whole sign-off*, sections 4
+to 6).
 
 5 Known limits
 ==============

@@ -87,6 +87,17 @@ each slice's current at the slice's centre line (*Run 2026-12-21: top, IR
 drop at the slices*); the two rows stay in ``signoff/pending`` as the
 sign-off command's own limit, and ``make ir-top`` stands in.
 
+The solver takes each supply pin shape's current at the shape's centre. To
+see that, the same check ran on the same layout with a copy of the slice's
+abstract in which each of its 22 M6 supply shapes was written as 12
+abutting rectangles of 9.85 um, the same metal
+(``signoff run signoff/nemunas_wb.toml -D slice_views=FOLDER --only ir``,
+1,548 s). It passed: 1.4096% on VDD at ``clkbuf_0_clk`` (1.566, 102.33) and
+1.3839% on VSS at ``rebuffer230641`` (28.134, 58.32), both on the top's own
+cells in the west head. An abstract written that way is not in the flow:
+the top's layout is made with the slice's abstract, so the change needs a
+rebuilt top and a new whole sign-off, and it was not made for release 1.0.
+
 4 The timing audits, tried again
 ================================
 
@@ -97,15 +108,77 @@ command runs them, on the working build's layout of the same commit
 clocks,sdc,constrained,exceptions``, started 02:38:54). Its 15 timing runs
 took until 03:21, beside the release run; it then audited two modes at a
 time, func and mbist first. Each audit wrote 44,253 lines in its first
-five minutes and then some 600 a minute, of about 119,000 for a mode, so
-the five modes would have taken some six more hours. It was stopped at
-03:30, and ``make -j5 audit-top`` ran the same four checks with each mode
-alone, side by side, on the same layout (section 5).
+five minutes and then some 600 a minute, of 119,087 for a mode, so the
+five modes would have taken some six more hours. It was stopped at 03:30.
+Started again at 04:47 with ``-j 8``, it still ran two timing sessions at
+a time, and was stopped at 05:02.
 
 5 make audit-top
 ================
 
-``make -j5 audit-top`` started at 03:30 on the working build of the same
-commit (the same final DEF), each mode alone with one core. At this
-record's commit it was still auditing; its verdicts are added here when it
-ends.
+``make -j5 audit-top`` ran from 03:30 to 04:47 on the working build of the
+same commit (the same final DEF): each mode alone in a copy of the top's
+configuration, one core each, side by side. Each audit took 70 to 74
+minutes (4,203 to 4,410 s). Each run ended SIGNOFF FAIL, and the make
+target failed:
+
+=========  ========  ===========  ===========  ===========
+Mode       clocks    sdc          constrained  exceptions
+=========  ========  ===========  ===========  ===========
+func       8 of 8    11 of 12     11 of 12     3 of 3
+mbist      8 of 8    11 of 12     11 of 12     3 of 3
+shift      5 of 5    10 of 12     11 of 12     2 of 3
+capture    5 of 5    11 of 12     11 of 12     3 of 3
+tap        8 of 8    11 of 12     11 of 12     3 of 3
+=========  ========  ===========  ===========  ===========
+
+Every item that failed judges across modes, which a copy with one mode
+fails by construction:
+
+- sdc, ``unmatched`` (every mode): the locked limits' entries for the other
+  modes match no mode of the copy (``[[timing.clock]] func matches no
+  mode`` and so on).
+- sdc, ``target/clk`` (shift): "10 ns (at most 1), the shortest period of
+  any mode", where the copy's only mode is the 100 MHz shift.
+- constrained, ``held`` (every mode): ``scan_en`` keeps one value "in every
+  mode (free them, or add the other [[mode]])"; across the five modes it
+  is 1 in shift and 0 in the others.
+- exceptions, ``paths`` (shift): "1 of 7 exceptions match no path in any
+  mode: set_max_delay at constraints/nemunas_wb/crossings.sdc:34", the TAP
+  inputs' bound, which matches paths in the modes where ``tck`` clocks the
+  TAP.
+
+So the split shows every item of the four checks that one mode decides
+passing in every mode, clocks whole; the items that need all modes at once
+are judged only by a run of the whole configuration, which takes longer
+than a session, and by the early run below, which reads all modes at once
+with ideal clocks.
+
+6 The early run on the release layout
+=====================================
+
+``signoff run signoff/nemunas_wb.toml --early build/nemunas_wb/6_final.def``
+(now ``make early-final-top``) ran on the working build's final DEF of the
+same commit from 04:47 to 05:10, with all five modes and three corners in
+one configuration, ideal clocks and no parasitics:
+
+=============  ===============  ======
+Check          Items passed     Time
+=============  ===============  ======
+lock           2 of 2           0 s
+placement      2 of 2 (taps)    134 s
+exceptions     3 of 3           1331 s
+constrained    40 of 40         1339 s
+sdc            48 of 48         1380 s
+=============  ===============  ======
+
+It ended SIGNOFF PARTIAL, 5 passed, with 123,140 timed endpoints, 22
+exceptions covering 1,603 endpoints and 11 bounded delays. Its audits ran
+four and five at a time and took about six minutes each.
+
+Taken together, the early run judges every item of sdc, constrained and
+exceptions with all modes at once on the final netlist, and ``make
+audit-top`` judges each mode's items with the propagated tree and the
+extracted wires, clocks whole. What neither judges is an item that needs
+all modes at once and the propagated tree together; only a run of the
+whole configuration does that, and it does not end within a session.

@@ -67,3 +67,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-top-hold-cells,working copy,top,final,-0.6,-0.6,2.9,,,,85742,hold delay once at each return-stream input's fork; 6672 hold cells; not landed
 2026-12-21-top-gap-trials,working copy,top,groute,-364.8,-238540.7,-3.3,,,,,signal estimates from the layout tool's own values: placement -416.5 ps; first global route as the base's; stopped in routing
 2026-12-21-top-gap-trials,working copy,top,groute,-371.6,-149645.2,-8.4,,,,,drop bands 12.0 um: first overflow 576619 tracks against 648742; after repair -186.1 ps; stopped after the global-route stage
+2026-12-21-release-1.0,e5e7943,top,audits,,,,,,,88047,make -j5 audit-top: clocks passes in every mode; sdc constrained and exceptions fail only their items that judge across modes (one mode a copy)
+2026-12-21-release-1.0,e5e7943,top,early,,,,,,,88047,make early-final-top on the routed DEF: sdc 48 constrained 40 exceptions 3 items passed in every mode with ideal clocks
+2026-12-21-release-1.0,e5e7943,top,ir,,,,,,,88047,sign-off's ir with the slice's supply shapes written in 12 segments each (same metal): VDD 1.41% VSS 1.38% pass; not in the flow

@@ -25,16 +25,23 @@ drc, lvs and levels among them. One check is open and four are left out,
 each in `signoff/pending` as a limit of the sign-off command itself, with a
 stand-in of the project's own that passes:
 
-- ir: the command's solver takes each slice's current into a node at the
-  slice's centre line and reads 2.49% on VDD and 2.43% on VSS there, against
-  1.8%; the top's own worst pins read 1.51% and 1.48% in the same run, and
-  `make ir-top`, the same grid with each slice's current spread over its
-  pins, reads 1.53% and 1.67%.
+- ir: the command's solver takes each supply pin shape's current at the
+  shape's centre, so each slice's current enters at its centre line, and it
+  reads 2.49% on VDD and 2.43% on VSS there, against 1.8%; the top's own
+  worst pins read 1.51% and 1.48% in the same run. `make ir-top`, the same
+  grid with each slice's current spread over its pins, reads 1.53% and
+  1.67%; and the same check on the same layout, given a copy of the slice's
+  abstract with each supply shape written as 12 abutting rectangles,
+  passes at 1.41% and 1.38%.
 - clocks, sdc, constrained and exceptions: the command's timing audit of the
-  routed top takes about two hours a mode and audits two modes at a time, so
-  a run of the whole configuration takes some seven hours; `make -j5
-  audit-top` runs the same four checks a mode a run, side by side, and `make
-  clocks-top` passes in every mode at SS, TT and FF.
+  routed top takes about seventy minutes a mode and a run of the whole
+  configuration audits two modes at a time, some seven hours. On the
+  release layout, `make -j5 audit-top` (each mode alone, side by side)
+  passes clocks in every mode and every item that one mode decides, and
+  fails only the items that judge across modes, by construction; `make
+  early-final-top` (all modes at once, ideal clocks) passes sdc,
+  constrained and exceptions; `make clocks-top` passes in every mode at SS,
+  TT and FF.
 
 The table gives the targets of the requirements against the figures
 measured, and names the run that made each figure. Every layout and sign-off
@@ -91,14 +98,17 @@ clone (`doc/release-1.0.rst`).
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
 - Sign-off's ir check of the top (2.49% on VDD, 2.43% on VSS, at the slices'
-  centres): the command's solver feeds each slice at one node a pin on its
-  centre line; tried again with sign-off 1.6d on the release layout, with
-  the same figures. `make ir-top` stands in (1.53% and 1.67%)
+  centres): the command's solver feeds each slice at one node a supply shape
+  on its centre line; tried again with sign-off 1.6d on the release layout,
+  with the same figures. With the slice's supply shapes written in 12
+  segments each, the check passes on the same layout (1.41% and 1.38%);
+  an abstract written that way, a top rebuilt with it and a new whole
+  sign-off are the next step. `make ir-top` stands in (1.53% and 1.67%)
   (`runs/2026-12-21-top-drop-slices.rst`, `runs/2026-12-21-release-1.0.rst`).
 - Sign-off's clocks, sdc, constrained and exceptions checks of the top: a
-  run of the whole configuration takes some seven hours
-  (`runs/2026-12-21-release-1.0.rst`); `make -j5 audit-top` and `make
-  clocks-top` stand in.
+  run of the whole configuration takes some seven hours; `make -j5
+  audit-top`, `make early-final-top` and `make clocks-top` stand in
+  (`runs/2026-12-21-release-1.0.rst`).
 - The first global route still lands far from the estimates (-366.1 ps,
   against +108.0 ps at placement and -5.5 ps behind the tree): the routes
   take about 1.5 times the wire that the estimates give. The repair there
@@ -139,7 +149,9 @@ planted scan faults, MBIST, threshold mix, four-state reset, flat timing,
 the floorplan checks and the top's clock tree check (`make clocks-top`). It
 fails if any of them fails; from a clean clone it takes about 1 h 40 min on
 this machine. `make -j5 audit-top` runs the four left-out checks with each
-mode alone, side by side (some two and a half hours); the whole
+mode alone, side by side (some eighty minutes), and `make early-final-top`
+runs sdc, constrained and exceptions in every mode at once on the routed
+netlist with ideal clocks (some twenty-five minutes); the whole
 configuration's run of them is `signoff run signoff/nemunas_wb.toml --only
 clocks,sdc,constrained,exceptions`. `make handoff` collects the views of
 both levels under `build/handoff`, and `make handoff-check` compares the
