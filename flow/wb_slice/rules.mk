@@ -153,9 +153,21 @@ $(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/6_final.odb flow/lib/views.t
 	mkdir -p $(@D)
 	$(call pnr,flow/lib/views.tcl,$(@:.lib=.log))
 
-$(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/6_final.odb flow/lib/abstract.tcl
+# The abstract's supply shapes go in pieces of 10 um, so that the top's
+# drop analysis takes each slice's current along its straps and not at
+# their centres. The cuts stand midway between the top's M7 straps, which
+# run at 1 and 6 um modulo 10 um (the top's pdn_m7_offset and pitch) over
+# slice columns at these x origins (the top's floorplan).
+SLICE_SUPPLY_CUT_PITCH := 10.0
+SLICE_SUPPLY_CUT_PHASE := 5.0
+SLICE_TOP_STRAPS       := 1.0 6.0
+SLICE_TOP_ORIGINS      := 29.808 154.224 278.640 403.056
+
+$(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/6_final.odb flow/lib/abstract.tcl scripts/split_supply_pins.py
 	mkdir -p $(@D)
 	$(call pnr,flow/lib/abstract.tcl,$(@:.lef=_lef.log))
+	python3 scripts/split_supply_pins.py --lef $@ --pitch $(SLICE_SUPPLY_CUT_PITCH) \
+	  --phase $(SLICE_SUPPLY_CUT_PHASE) --straps $(SLICE_TOP_STRAPS) --origins $(SLICE_TOP_ORIGINS)
 
 # ----------------------------------------------------------------------------
 # Picture
