@@ -17,12 +17,13 @@ each slice. The ports, registers and ordering rules are defined in
 *Nemunas-WB Interface*. This document gives the views that chip integration
 takes and what the SM around the block must provide.
 
-The block is not signed off as a whole. Release 1.0 is commit ``e5e7943``
-(*Nemunas-WB Release 1.0*): the slice gives SIGNOFF PASS, and the top's
-layout meets setup and hold in every mode at SS, TT and FF (sign-off's slack
-check, 99 of 99 items), passes sign-off's electrical, routing, drc and lvs
-checks, and passes flat timing with the slices' netlists in every mode. The
-items that remain open are listed in section 8.
+The block is not signed off as a whole. Release 1.1 is commit ``2dec6cf``
+(*Nemunas-WB Release 1.1*), with the layout of release 1.0, commit
+``e5e7943``: the slice gives SIGNOFF PASS, and the top's layout meets setup
+and hold in every mode at SS, TT and FF (sign-off's slack check, 99 of 99
+items), passes sign-off's electrical, ir, routing, drc and lvs checks, and
+passes flat timing with the slices' netlists in every mode. The items that
+remain open are listed in section 8.
 
 2 Hand-off views
 ================
@@ -43,7 +44,9 @@ File                       Content
                            macros as empty cells, since the kit has no
                            layout for them
 ``nemunas_wb.lef``         abstract: pins and an obstruction over the whole
-                           outline on every layer from M1 to M9
+                           outline on every layer from M1 to M9 (the
+                           slice's abstract gives its M6 supply straps as
+                           pieces of up to 10 um, the same metal)
 ``nemunas_wb_ss.lib``      timing model at SS (0.63 V, 100 C)
 ``nemunas_wb_tt.lib``      timing model at TT
 ``nemunas_wb_ff.lib``      timing model at FF
@@ -105,8 +108,9 @@ flow's SPEF. The long ``scan_out`` and ``hold_alu`` nets to the east edge
 differ most.
 
 The results are listed below, from ``make handoff-check
-HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` in the release run's clone of
-commit ``e5e7943``, against the slack reports of that run's sign-off of the
+HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` in release 1.0's clone of
+commit ``e5e7943``, whose top views release 1.1 keeps (the same layout),
+against the slack reports of that run's sign-off of the
 top (*Run 2026-12-21: release 1.0, whole sign-off*). It passed: the abstract
 with 0 faults, and the models at SS, TT and FF with 0 faults. The worst
 column gives the largest difference of any port from the others.
@@ -193,14 +197,17 @@ Feed points                 three on each of those straps under the pad,
                             6 um apart
 ==========================  ===================================================
 
-With these bumps, solved with each slice's current drawn along its supply
-pins (``make ir-top``), the static drop of the top is 1.53% on VDD and 1.67%
-on VSS, against a budget of 1.8% in the top, and the slice's own is 0.30% and
-0.41% against 0.6%. Sign-off's solver, which takes each slice's current at
-one node a pin on the slice's centre line, reads 2.49% and 2.43% there
-(section 8). All these figures are estimates, since each macro counts as
-1.2 mW. The grid is derived in *Nemunas-WB Load-Return Writeback Stage*,
-section 10.
+With these bumps, sign-off's static drop of the top is 1.50% on VDD and
+1.52% on VSS, against a budget of 1.8% in the top, both at the top's own
+cells in the west head, and the slice's own is 0.30% and 0.41% against
+0.6%. The slice's abstract gives each of its M6 supply straps as pieces of
+up to 10 um, cut midway between the top's M7 straps, since sign-off's
+analysis takes a block's current at the centre of each supply shape; with
+one shape a strap it read 2.49% and 2.43% at the slices' centres. The
+project's own solver, with each slice's current spread over its pins
+(``make ir-top``), reads 1.53% and 1.67%. All these figures are estimates,
+since each macro counts as 1.2 mW. The grid is derived in *Nemunas-WB
+Load-Return Writeback Stage*, section 10.
 
 4 Clocks
 ========
@@ -322,12 +329,9 @@ estimate.
 ==========================  ===========================================  ==========================================
 Limit                       Figure                                       Run
 ==========================  ===========================================  ==========================================
-Static drop (estimate)      sign-off's solver reads VDD 2.49%, VSS       release run of commit ``e5e7943``
-                            2.43% against 1.8% at the slices' centres;   (*Run 2026-12-21: release 1.0, whole
-                            with each slice's current along its pins     sign-off*); *Run 2026-12-21: top, IR
-                            (``make ir-top``) 1.53% and 1.67%; with the  drop at the slices*
-                            slice's supply shapes in segments, sign-off
-                            reads 1.41% and 1.38%
+Static drop (estimate)      sign-off reads VDD 1.50%, VSS 1.52% against  release run of commit ``2dec6cf``
+                            1.8%, with the slice's supply shapes in      (*Run 2026-12-21: release 1.1, whole
+                            pieces; the figures rest on 1.2 mW a macro   sign-off*)
 Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: release 1.0, whole
                             take some seven hours in one run of the      sign-off*; ``make clocks-top``,
                             whole configuration and are left out of      ``make -j5 audit-top``, ``make

@@ -18,6 +18,10 @@ source (*Run 2026-12-21: release 1.0, whole sign-off*). The layout,
 ``make handoff`` and ``make handoff-check`` of the same clone give the
 hand-off views described in *Nemunas-WB Integration Notes*.
 
+Release 1.1 (commit ``2dec6cf``, *Nemunas-WB Release 1.1*) keeps this
+layout and changes the slice's abstract, after which sign-off's drop check
+of the top passes.
+
 2 What is signed off
 ====================
 
@@ -42,9 +46,7 @@ Item                               Sign-off                                    O
 =================================  ==========================================  ==========================================
 ir, drop/VDD and drop/VSS          open: 2.49% and 2.43% against 1.8%, at      ``make ir-top``: 1.53% and 1.67%, pass;
                                    the slices' centres, where the solver       the top's own worst pins read 1.51% and
-                                   takes each slice's current                  1.48% in sign-off's run; with the slice's
-                                                                               supply shapes in segments, 1.41% and
-                                                                               1.38% in sign-off's check
+                                   takes each slice's current                  1.48% in sign-off's run
 clocks, sdc, constrained,          not run: the whole configuration's          ``make clocks-top``: pass in every mode
 exceptions                         timing audit takes some seven hours         at SS, TT and FF; ``make -j5
                                                                                audit-top`` and ``make

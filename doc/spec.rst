@@ -665,15 +665,19 @@ workload's powers and the bumps' feed points, the drop at the slices' pins
 is 0.85% (VDD) and 0.83% (VSS), and the worst pins of the die stay the top's
 own in the west head, 1.53% and 1.67% (``make ir-top``).
 
-The solver that sign-off runs takes each slice's current into one node on
-each supply pin, on the slice's centre line, 2.53 mA a node. The M6 piece
-beside such a node alone then drops 8.0 mV, so sign-off reads 2.49% and
-2.43% at the slices' centres. No strap above M6 removes that drop, and the
-grid is not shaped for it (*Run 2026-12-21: top, IR drop at the slices*).
+The solver that sign-off runs takes a hardened block's current at the
+centre of each of its supply shapes. With one shape a strap, each slice's
+current entered at eleven nodes a net on its centre line, 2.53 mA a node,
+and the M6 piece beside such a node alone dropped 8.0 mV: sign-off read
+2.49% and 2.43% at the slices' centres. The slice's abstract therefore
+gives each M6 supply strap as pieces of up to 10 um, cut midway between
+the top's M7 straps, the same metal; with it sign-off reads 1.50% on VDD
+and 1.52% on VSS, at the top's own cells in the west head (*Run
+2026-12-21: release 1.1, whole sign-off*).
 
 With the slice's own drop added (0.30% and 0.41%) and both scaled to 1.25
-times the workload's power, the requirement's figure is 2.29% on VDD and
-2.60% on VSS, against 3%.
+times the workload's power, the requirement's figure is 2.25% on VDD and
+2.41% on VSS on sign-off's figures, against 3%.
 
 11 Sizes and RTL freeze
 =======================

@@ -92,11 +92,12 @@ see that, the same check ran on the same layout with a copy of the slice's
 abstract in which each of its 22 M6 supply shapes was written as 12
 abutting rectangles of 9.85 um, the same metal
 (``signoff run signoff/nemunas_wb.toml -D slice_views=FOLDER --only ir``,
-1,548 s). It passed: 1.4096% on VDD at ``clkbuf_0_clk`` (1.566, 102.33) and
-1.3839% on VSS at ``rebuffer230641`` (28.134, 58.32), both on the top's own
-cells in the west head. An abstract written that way is not in the flow:
-the top's layout is made with the slice's abstract, so the change needs a
-rebuilt top and a new whole sign-off, and it was not made for release 1.0.
+1,548 s). It read 1.4096% on VDD and 1.3839% on VSS, at the top's own
+cells; but that run took each slice's power as 0 W, since the working
+build it ran in held no run of the slice's own sign-off, so it shows the
+top's own drop and does not test the pieces. The test is release 1.1's
+run, with the slices' 19.48 mW each (*Run 2026-12-21: release 1.1, whole
+sign-off*).
 
 4 The timing audits, tried again
 ================================

@@ -69,4 +69,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-top-gap-trials,working copy,top,groute,-371.6,-149645.2,-8.4,,,,,drop bands 12.0 um: first overflow 576619 tracks against 648742; after repair -186.1 ps; stopped after the global-route stage
 2026-12-21-release-1.0,e5e7943,top,audits,,,,,,,88047,make -j5 audit-top: clocks passes in every mode; sdc constrained and exceptions fail only their items that judge across modes (one mode a copy)
 2026-12-21-release-1.0,e5e7943,top,early,,,,,,,88047,make early-final-top on the routed DEF: sdc 48 constrained 40 exceptions 3 items passed in every mode with ideal clocks
-2026-12-21-release-1.0,e5e7943,top,ir,,,,,,,88047,sign-off's ir with the slice's supply shapes written in 12 segments each (same metal): VDD 1.41% VSS 1.38% pass; not in the flow
+2026-12-21-release-1.0,e5e7943,top,ir,,,,,,,88047,sign-off's ir alone with a segmented slice abstract: VDD 1.41% VSS 1.38%; the slices counted 0 W (no slice run in that build) so it shows the top's own drop only
+2026-12-21-release-1.1,2dec6cf,slice,signoff,42.6,,3.7,,0,2476.6,16549,make signoff from a clean clone: SIGNOFF PASS 29 checks; same final DEF as release 1.0
+2026-12-21-release-1.1,2dec6cf,top,signoff,0.0,,2.9,,0,10787.1,88047,SIGNOFF PARTIAL 26 passed none failed; ir 1.50% VDD 1.52% VSS with the slice's supply shapes in pieces; four audits not run; every own check passed

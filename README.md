@@ -10,43 +10,39 @@ the sub-core schedulers. The top, `nemunas_wb`, holds the router, a TAP with
 at-speed MBIST control and eight copies of one hardened partition, `wb_slice`
 (72 SRAM macros in all), with full scan.
 
-![Routed top of release 1.0: west head, spine and eight slices](runs/2026-12-21-release-1.0.png)
+![Routed top of releases 1.0 and 1.1 (one layout): west head, spine and eight slices](runs/2026-12-21-release-1.0.png)
 
 ## Targets and results
 
-Release 1.0 is commit `e5e7943`: `make signoff` ran once from a clean clone
-of it and ended with every step passed
-(`runs/2026-12-21-release-1.0.rst`, release notes in `doc/release-1.0.rst`).
+Release 1.1 is commit `2dec6cf`: `make signoff` ran once from a clean clone
+of it and ended with every step passed (`runs/2026-12-21-release-1.1.rst`,
+release notes in `doc/release-1.1.rst`). It has the layout of release 1.0,
+commit `e5e7943` (`runs/2026-12-21-release-1.0.rst`, `doc/release-1.0.rst`),
+with the slice's abstract giving its supply straps in pieces, so that the
+top's drop analysis takes each slice's current along its straps.
 The design is **not signed off as a whole**. The slice `wb_slice` gives
-SIGNOFF PASS (29 checks). The top `nemunas_wb` gives SIGNOFF PARTIAL with 25
-checks passed, slack (99 of 99 items: setup 0 ps, hold +2.9 ps in every mode
-at SS, TT and FF), electrical (worst slew 0.208 ns against 0.32 ns), routing,
-drc, lvs and levels among them. One check is open and four are left out,
-each in `signoff/pending` as a limit of the sign-off command itself, with a
-stand-in of the project's own that passes:
+SIGNOFF PASS (29 checks). The top `nemunas_wb` gives SIGNOFF PARTIAL with
+26 checks passed and none failed, slack (99 of 99 items: setup 0 ps,
+hold +2.9 ps in every mode at SS, TT and FF), electrical (worst slew
+0.208 ns against 0.32 ns), ir (1.50% on VDD, 1.52% on VSS, against 1.8%),
+routing, drc, lvs and levels among them. Four checks are left out, each in
+`signoff/pending` as a limit of the sign-off command itself, with stand-ins
+of the project's own:
 
-- ir: the command's solver takes each supply pin shape's current at the
-  shape's centre, so each slice's current enters at its centre line, and it
-  reads 2.49% on VDD and 2.43% on VSS there, against 1.8%; the top's own
-  worst pins read 1.51% and 1.48% in the same run. `make ir-top`, the same
-  grid with each slice's current spread over its pins, reads 1.53% and
-  1.67%; and the same check on the same layout, given a copy of the slice's
-  abstract with each supply shape written as 12 abutting rectangles,
-  passes at 1.41% and 1.38%.
 - clocks, sdc, constrained and exceptions: the command's timing audit of the
   routed top takes about seventy minutes a mode and a run of the whole
-  configuration audits two modes at a time, some seven hours. On the
-  release layout, `make -j5 audit-top` (each mode alone, side by side)
-  passes clocks in every mode and every item that one mode decides, and
-  fails only the items that judge across modes, by construction; `make
-  early-final-top` (all modes at once, ideal clocks) passes sdc,
-  constrained and exceptions; `make clocks-top` passes in every mode at SS,
-  TT and FF.
+  configuration audits two modes at a time, some seven hours. On the final
+  layout, `make -j5 audit-top` (each mode alone, side by side) passes clocks
+  in every mode and every item that one mode decides, and fails only the
+  items that judge across modes, by construction; `make early-final-top`
+  (all modes at once, ideal clocks) passes sdc, constrained and exceptions;
+  `make clocks-top` passes in every mode at SS, TT and FF.
 
 The table gives the targets of the requirements against the figures
 measured, and names the run that made each figure. Every layout and sign-off
-figure comes from the release run on commit `e5e7943`
-(`runs/2026-12-21-release-1.0.rst`) unless the row names another.
+figure comes from the release run on commit `2dec6cf`
+(`runs/2026-12-21-release-1.1.rst`) unless the row names another; release
+1.0's run on `e5e7943` gave the same figures but for the drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,11 +61,11 @@ figure comes from the release run on commit `e5e7943`
 | Channels between slices | at most 10 um | 4.05 um | `make check-top`, release run |
 | Routing layers | slice to M6, top to M7, M8 and M9 power | sign-off's routing check passes at both levels: 0 violations, 0 opens, 0 shorts, no signal above M7 at the top | release run |
 | SLVT share | at most 32% of cells | whole die 11.2%; slice 0.2%; the top's own cells 27.6% | `make vt-slice`, `make vt-top`, release run |
-| Static IR drop (estimate) | 0.6% slice, 1.8% top | slice VDD 0.30%, VSS 0.41%; top by `make ir-top` VDD 1.53%, VSS 1.67%; sign-off's solver 2.49% and 2.43% at the slices' centres, 1.51% and 1.48% at the top's own worst pins | slice and top sign-off, `make ir-top`, release run |
-| IR drop, requirement (estimate) | 3% a rail at 1.25 times the workload's power | slice and top added, times 1.25: VDD 2.29%, VSS 2.60% with `make ir-top`; 3.49% and 3.55% with sign-off's solver | release run |
+| Static IR drop (estimate) | 0.6% slice, 1.8% top | slice VDD 0.30%, VSS 0.41%; top VDD 1.50%, VSS 1.52% (sign-off); the project's own solver 1.53% and 1.67% (`make ir-top`) | slice and top sign-off, `make ir-top`, release run |
+| IR drop, requirement (estimate) | 3% a rail at 1.25 times the workload's power | slice and top added, times 1.25: VDD 2.25%, VSS 2.41% on sign-off's figures | release run |
 | Scan | 136 chains within 2%, lockup latches | 136 chains of 283 to 291 bits (1.4%), 128 lockup latches; shift passes on the routed netlists, and planted swapped, open and shortened chains are found | `make scan-top`, `make scan-faults`, release run |
 | MBIST | March C- on all 72 macros from the TAP | every macro passes on the routed netlists; a fault planted in one macro of each slice reads as its own bit through the TAP | `make mbist-top`, release run |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (29 checks); top SIGNOFF PARTIAL (25 passed; ir open and the four timing audits left out, all as the command's limits, with stand-ins passing) | release run |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (29 checks); top SIGNOFF PARTIAL (26 passed, none failed; the four timing audits left out as the command's limits, with stand-ins) | release run |
 
 Power and IR figures rest on the macro power estimate of 1.2 mW a macro, and
 every timing figure through a macro on its typical-only view, scaled for SS
@@ -85,26 +81,19 @@ every mode; the slice from synthesis to a signed-off GDS; the top from
 synthesis through scan, clock tree, routing, one ECO a mode and a GDS merged
 with the slices', with setup and hold met in every mode in sign-off's slack
 check and in flat timing; the top's power grid, built from the current of its
-regions, within 1.8% on both rails by `make ir-top`; the slew and
+regions, within 1.8% on both rails in sign-off's check (1.50% and 1.52%),
+once the slice's abstract gives its supply straps in pieces; the slew and
 capacitance of every pin, the trees that the modes hold constant included
 (the ECO upsizes their drivers, sign-off's electrical check passes); the
 repeated layout steps of both levels folded into `flow/lib` (final DEFs
 unchanged); the scan chain and MBIST descriptions for test (`doc/test.rst`,
 `doc/mbist.rst`, generated tables under `doc/`), with planted faults caught;
 the hand-off views (`make handoff`) and their checks (`make handoff-check`);
-the integration notes (`doc/integration.rst`); release 1.0 from a clean
-clone (`doc/release-1.0.rst`).
+the integration notes (`doc/integration.rst`); releases 1.0 and 1.1 from
+clean clones (`doc/release-1.0.rst`, `doc/release-1.1.rst`).
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
-- Sign-off's ir check of the top (2.49% on VDD, 2.43% on VSS, at the slices'
-  centres): the command's solver feeds each slice at one node a supply shape
-  on its centre line; tried again with sign-off 1.6d on the release layout,
-  with the same figures. With the slice's supply shapes written in 12
-  segments each, the check passes on the same layout (1.41% and 1.38%);
-  an abstract written that way, a top rebuilt with it and a new whole
-  sign-off are the next step. `make ir-top` stands in (1.53% and 1.67%)
-  (`runs/2026-12-21-top-drop-slices.rst`, `runs/2026-12-21-release-1.0.rst`).
 - Sign-off's clocks, sdc, constrained and exceptions checks of the top: a
   run of the whole configuration takes some seven hours; `make -j5
   audit-top`, `make early-final-top` and `make clocks-top` stand in
@@ -135,8 +124,8 @@ The test command, which CI runs, is `.ci/run`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the slice's flow through global
 placement with equivalence and floorplan checks, the four-state reset run and
 the top's early sign-off. It ends with a line `N passed, N failed`.
-CI passed in a fresh clone with an empty home at commit `81d1c33`
-(5 passed, 0 failed, in 11 minutes); the commits after it change records
+CI passed in a fresh clone with an empty home at commit `2dec6cf`
+(5 passed, 0 failed, in 14 minutes); the commits after it change records
 and documents only.
 
 `make final-slice`, `make final-top` and the other targets in
@@ -147,8 +136,8 @@ exceptions), and then the project's own checks: the top's drop with the
 slices' current spread over their pins (`make ir-top`), scan shift and
 planted scan faults, MBIST, threshold mix, four-state reset, flat timing,
 the floorplan checks and the top's clock tree check (`make clocks-top`). It
-fails if any of them fails; from a clean clone it takes about 1 h 40 min on
-this machine. `make -j5 audit-top` runs the four left-out checks with each
+fails if any of them fails; from a clean clone it took 1 h 39 min and
+1 h 59 min on this machine. `make -j5 audit-top` runs the four left-out checks with each
 mode alone, side by side (some eighty minutes), and `make early-final-top`
 runs sdc, constrained and exceptions in every mode at once on the routed
 netlist with ideal clocks (some twenty-five minutes); the whole
@@ -168,7 +157,8 @@ equivalence tools, their versions and the step each runs are listed in
   the power grid's derivation.
 - `doc/interface.rst`: ports, registers and the outcome of meeting requests.
 - `doc/integration.rst`: what chip integration takes, with the known limits.
-- `doc/release-1.0.rst`: release notes of 1.0, what is signed off and what is not.
+- `doc/release-1.1.rst`, `doc/release-1.0.rst`: release notes, what is
+  signed off and what is not.
 - `doc/test.rst`, `doc/mbist.rst`: scan test setup and MBIST for test.
 - `doc/testplan.rst`: the testbench's runs and checks.
 - `doc/design_review.rst`: the review findings and what covers each.
