@@ -16,6 +16,7 @@
 # cut within --clear um of any strap over any copy.
 
 import argparse
+import math
 import re
 import sys
 
@@ -26,10 +27,9 @@ USE = re.compile(r'^\s*USE\s+(POWER|GROUND)\s*;')
 
 
 def cuts(x0, x1, pitch, phase):
-    """Cut positions strictly inside (x0, x1)."""
-    first = phase + pitch * int((x0 - phase) // pitch + 1)
+    """Cut positions phase + k * pitch strictly inside (x0, x1)."""
     out = []
-    x = first
+    x = phase + pitch * math.floor((x0 - phase) / pitch)
     while x < x1 - 1e-9:
         if x > x0 + 1e-9:
             out.append(x)
@@ -64,11 +64,12 @@ def main():
     shapes = 0
     pieces = 0
     for line in lines:
-        match = PIN.match(line)
-        if match:
-            pin = match.group(1)
+        start = PIN.match(line)
+        end = END.match(line)
+        if start:
+            pin = start.group(1)
             supply = False
-        elif pin and END.match(line) and END.match(line).group(1) == pin:
+        elif pin and end and end.group(1) == pin:
             pin = None
             supply = False
         elif pin and USE.match(line):

@@ -298,7 +298,8 @@ ir-top-%: export IR_NET = $*
 # target, scan_en held in every mode, exceptions that match only in other
 # modes). Those are judged by the early run on the routed DEF, which reads
 # every mode at once with ideal clocks (make early-final-top, about 25
-# minutes).
+# minutes). It stands here beside the audits, not beside early-top in the
+# top's rules, whose file the top's stage keys hold.
 
 AUDIT_BUILD  := build/audit
 AUDIT_MODES  := func mbist shift capture tap

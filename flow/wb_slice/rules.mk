@@ -157,7 +157,9 @@ $(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/6_final.odb flow/lib/views.t
 # drop analysis takes each slice's current along its straps and not at
 # their centres. The cuts stand midway between the top's M7 straps, which
 # run at 1 and 6 um modulo 10 um (the top's pdn_m7_offset and pitch) over
-# slice columns at these x origins (the top's floorplan).
+# slice columns at these x origins (the top's floorplan). They copy the
+# top's values and must follow them: the script refuses cuts near the
+# straps given here, not near the top's real ones.
 SLICE_SUPPLY_CUT_PITCH := 10.0
 SLICE_SUPPLY_CUT_PHASE := 5.0
 SLICE_TOP_STRAPS       := 1.0 6.0
