@@ -66,10 +66,141 @@ proc estimate_top_wires {} {
 # registers' nets repair had buried SI pins behind the buffer trees that
 # cross the spine (over 1 ns at SS); hold repair pads them from there.
 # Chains that carry the scan bit alone, as hold cells do, stay.
-set scan_taps 0
+set tap_count(scan_tap) 0
+set tap_removed 0
+
+# One input pin onto a tap buffer of its own (prefix names it, keep marks
+# it don't-touch), from the first net of the pin's sense from the root whose
+# driver stands within reach (um), else, with fallback, from the one whose
+# driver stands nearest; returns 1 if the pin moved
+proc untangle_pin {inst pin prefix keep reach {fallback 1}} {
+    if {[$pin getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    set chain [list $net]
+    set senses [list 0]
+    set shared 0
+    set odd 0
+    set current $net
+    while {[llength $chain] < 200} {
+        set driver ""
+        set loads 0
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 1 && $current ne $net} {
+            set shared 1
+        }
+        if {$driver eq "" || [llength [$current getBTerms]] || [$driver isDoNotTouch]
+                || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+            set odd [expr {!$odd}]
+        }
+        set current [$input getNet]
+        lappend chain $current
+        lappend senses $odd
+    }
+    if {!$shared} {
+        return 0
+    }
+    # Of the nets of the same sense, the first from the root whose driver
+    # stands within reach of the pin's cell, else, with fallback, the one
+    # whose driver stands nearest it. Repair had led some trees back to the
+    # flop, so the nearest driver alone can sit at the end of the long way.
+    lassign [$inst getLocation] x y
+    set target 0
+    set best ""
+    set reach [dbu $reach]
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        if {[lindex $senses $index]} {
+            continue
+        }
+        set distance ""
+        foreach iterm [[lindex $chain $index] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            }
+        }
+        if {$distance eq ""} {
+            continue
+        }
+        if {$distance <= $reach} {
+            set target $index
+            set best $distance
+            break
+        }
+        if {$fallback && ($best eq "" || $distance < $best)} {
+            set best $distance
+            set target $index
+        }
+    }
+    if {$best eq "" || $target < $::scan_untangle_steps} {
+        return 0
+    }
+    set root [lindex $chain $target]
+    set source ""
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+        }
+    }
+    while {[[block] findInst "${prefix}_[incr ::tap_count($prefix)]"] ne "NULL"} {}
+    set name "${prefix}_$::tap_count($prefix)"
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_isolate_buffer] $name]
+    set tap [odb::dbNet_create [block] "${name}_net"]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $tap
+    if {$source ne ""} {
+        $buffer setLocation {*}[$source getLocation]
+        if {[$source getGroup] ne "NULL"} {
+            [$source getGroup] addInst $buffer
+        }
+    } else {
+        $buffer setLocation {*}[$inst getLocation]
+    }
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch $keep
+    $pin disconnect
+    $pin connect $tap
+
+    # Cells left without loads
+    while {$net ne $root} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads > 0 || $driver eq "" || [llength [$net getBTerms]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr ::tap_removed
+        set net $upstream
+    }
+    return 1
+}
+
 proc untangle_scan_taps {} {
     set moved 0
-    set removed 0
+    set ::tap_removed 0
     set flops {}
     foreach inst [[block] getInsts] {
         if {[$inst findITerm SI] ne "NULL"} {
@@ -77,128 +208,8 @@ proc untangle_scan_taps {} {
         }
     }
     foreach inst $flops {
-        set pin [$inst findITerm SI]
-        if {[$pin getNet] eq "NULL"} {
-            continue
-        }
-        set net [$pin getNet]
-        set chain [list $net]
-        set senses [list 0]
-        set shared 0
-        set odd 0
-        set current $net
-        while {[llength $chain] < 200} {
-            set driver ""
-            set loads 0
-            foreach iterm [$current getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                } elseif {[$iterm isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads > 1 && $current ne $net} {
-                set shared 1
-            }
-            if {$driver eq "" || [llength [$current getBTerms]] || [$driver isDoNotTouch]
-                    || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
-                break
-            }
-            set input [$driver findITerm A]
-            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-                break
-            }
-            if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
-                set odd [expr {!$odd}]
-            }
-            set current [$input getNet]
-            lappend chain $current
-            lappend senses $odd
-        }
-        if {!$shared} {
-            continue
-        }
-        # Of the nets of the same sense, the first from the root whose driver
-        # stands within reach of the flop, else the one whose driver stands
-        # nearest it. Repair had led some trees back to the flop, so the
-        # nearest driver alone can sit at the end of the long way.
-        lassign [$inst getLocation] x y
-        set target 0
-        set best ""
-        set reach [dbu $::scan_tap_reach]
-        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-            if {[lindex $senses $index]} {
-                continue
-            }
-            set distance ""
-            foreach iterm [[lindex $chain $index] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lassign [[$iterm getInst] getLocation] driver_x driver_y
-                    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                }
-            }
-            if {$distance eq ""} {
-                continue
-            }
-            if {$distance <= $reach} {
-                set target $index
-                break
-            }
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set target $index
-            }
-        }
-        if {$target < $::scan_untangle_steps} {
-            continue
-        }
-        set root [lindex $chain $target]
-        set source ""
-        foreach iterm [$root getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set source [$iterm getInst]
-            }
-        }
-        while {[[block] findInst "scan_tap_[incr ::scan_taps]"] ne "NULL"} {}
-        set name "scan_tap_$::scan_taps"
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_isolate_buffer] $name]
-        set tap [odb::dbNet_create [block] "${name}_net"]
-        [$buffer findITerm A] connect $root
-        [$buffer findITerm Y] connect $tap
-        if {$source ne ""} {
-            $buffer setLocation {*}[$source getLocation]
-            if {[$source getGroup] ne "NULL"} {
-                [$source getGroup] addInst $buffer
-            }
-        } else {
-            $buffer setLocation {*}[$inst getLocation]
-        }
-        $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
-        $pin disconnect
-        $pin connect $tap
-        incr moved
-
-        # Cells left without loads
-        while {$net ne $root} {
-            set loads 0
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr loads
-                } elseif {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$loads > 0 || $driver eq "" || [llength [$net getBTerms]]} {
-                break
-            }
-            set upstream [[$driver findITerm A] getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            incr removed
-            set net $upstream
-        }
+        incr moved [untangle_pin $inst [$inst findITerm SI] scan_tap 1 $::scan_tap_reach]
     }
-    puts "scan taps: $moved SI pins on buffers of their own nearer their flops, $removed cells without loads removed"
+    puts "scan taps: $moved SI pins on buffers of their own nearer their flops, $::tap_removed cells without loads removed"
 }
+
