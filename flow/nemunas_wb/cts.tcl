@@ -52,7 +52,7 @@ free_case_analysis
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints
 add_port_margins
-estimate_top_wires
+estimate_setup_wires
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
 untangle_scan_taps

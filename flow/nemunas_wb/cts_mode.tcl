@@ -16,6 +16,7 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer \
     -clock $route_clock_bottom-$route_top_layer
 run_hook net_layers [get_nets -of_objects [get_ports $hold_nets_pattern]] $hold_layers
 
+estimate_setup_wires
 estimate_parasitics -placement
 report_stage ${to_stage}_before
 

@@ -60,6 +60,20 @@ proc estimate_top_wires {} {
     set_wire_rc -signal -layers $::estimate_signal_layers
 }
 
+# Wire values for setup repair ahead of the global routes
+# On the first global routes the spine's nets took 1.29 times their
+# half-perimeter and 1.46 times the estimate's capacitance (median), and
+# repeaters sized for the estimate lost 300 to 470 ps there. Setup repair
+# before routing therefore reads the signal wires that much longer; design
+# repair keeps the plain estimate, which with such values buffered far
+# below the repeater spacing.
+proc estimate_setup_wires {} {
+    estimate_top_wires
+    set r [expr {[est::wire_signal_resistance] * 1e-9 * $::estimate_setup_r_factor}]
+    set c [expr {[est::wire_signal_capacitance] * 1e9 * $::estimate_setup_c_factor}]
+    set_wire_rc -signal -resistance $r -capacitance $c
+}
+
 # A scan input that repair left behind the buffers and inverters of a
 # functional net takes a buffer of its own from a net of the same sense
 # nearer the root, and the cells that then drive nothing go. On the grant
@@ -67,6 +81,7 @@ proc estimate_top_wires {} {
 # cross the spine (over 1 ns at SS); hold repair pads them from there.
 # Chains that carry the scan bit alone, as hold cells do, stay.
 set tap_count(scan_tap) 0
+set tap_count(late_tap) 0
 set tap_removed 0
 
 # One input pin onto a tap buffer of its own (prefix names it, keep marks
@@ -213,3 +228,43 @@ proc untangle_scan_taps {} {
     puts "scan taps: $moved SI pins on buffers of their own nearer their flops, $::tap_removed cells without loads removed"
 }
 
+# The same for functional inputs on the paths that still miss setup after
+# a repair: a grant that feeds the router's idle register took the grant's
+# buffer tree along the spine and back (over 1 ns at SS), and repair had
+# set that end apart as out of reach. Taps from a net nearer the root
+# within reach of the gate shorten such paths; repair may size them.
+proc untangle_late_taps {} {
+    set moved 0
+    set ::tap_removed 0
+    # Inputs first, by cell and pin name: a tap removes the cells that then
+    # drive nothing, and with them pins of other paths
+    set inputs [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $::late_tap_paths \
+                      -endpoint_path_count $::late_tap_paths_per_end] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || $name in {SI CLK}} {
+                continue
+            }
+            dict set inputs [list [$inst getName] $name] 1
+        }
+    }
+    foreach key [dict keys $inputs] {
+        lassign $key inst_name pin_name
+        set inst [[block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        incr moved [untangle_pin $inst [$inst findITerm $pin_name] late_tap 0 $::late_tap_reach 0]
+    }
+    puts "late taps: $moved inputs on late paths on buffers of their own, $::tap_removed cells without loads removed"
+}

@@ -221,7 +221,9 @@ clear_regions
 detailed_placement
 
 # Setup on the long wires (spine, hold outputs, credits) is repaired here,
-# before the clock tree, because their repeaters set the spine's routing
+# before the clock tree, because their repeaters set the spine's routing;
+# it reads the wires as long as their routes will be
+estimate_setup_wires
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 join_groups

@@ -135,6 +135,11 @@ set place_seed              1
 # Signal wires are estimated on these layers before routing
 set estimate_signal_layers  {M2 M3 M4 M5}
 
+# Setup repair before routing reads the signal wires' resistance and
+# capacitance this many times the estimate (load.tcl, estimate_setup_wires)
+set estimate_setup_r_factor 1.3
+set estimate_setup_c_factor 1.45
+
 # One buffer a port, small enough for the strips; repair sizes it up
 set port_buffer_cell        BUFx2_ASAP7_75t_L
 
@@ -189,6 +194,16 @@ set scan_isolate_buffer     BUFx2_ASAP7_75t_L
 # After setup repair, an SI pin that sits this many buffers or more down a
 # functional net gets a tap of its own (load.tcl, untangle_scan_taps)
 set scan_untangle_steps     2
+
+# Paths that still miss after repair on the global routes whose inputs get
+# taps too (load.tcl, untangle_late_taps)
+set late_tap_paths          200
+set late_tap_paths_per_end  16
+# A late input's tap comes from the first net from the root whose driver
+# stands this close (um), or from none: the grant that feeds the idle
+# register stands 51 um from its gate. A tap from the nearest driver
+# instead put a BUFx2 155 um from a slice pin (383 ps of slew).
+set late_tap_reach          60
 
 # A tap's source is the first net from the root whose driver stands this
 # close to the flop (um)
