@@ -72,3 +72,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-release-1.0,e5e7943,top,ir,,,,,,,88047,sign-off's ir alone with a segmented slice abstract: VDD 1.41% VSS 1.38%; the slices counted 0 W (no slice run in that build) so it shows the top's own drop only
 2026-12-21-release-1.1,2dec6cf,slice,signoff,42.6,,3.7,,0,2476.6,16549,make signoff from a clean clone: SIGNOFF PASS 29 checks; same final DEF as release 1.0
 2026-12-21-release-1.1,2dec6cf,top,signoff,0.0,,2.9,,0,10787.1,88047,SIGNOFF PARTIAL 26 passed none failed; ir 1.50% VDD 1.52% VSS with the slice's supply shapes in pieces; four audits not run; every own check passed
+2026-12-21-top-setup-estimate,working copy,top,groute,-469.7,-345335.2,-5.9,698590,,,,layer plan: 2250 nets spanning 60 um or more kept to M4-M7; after repair -292.0 ps; not carried on
+2026-12-21-top-setup-estimate,working copy,top,groute,-182.0,-28593.1,-26.0,423316,,,,setup repair on wires x1.3 R x1.45 C ahead of routing: placement -143.8 ps; after repair -330.1 ps at the idle register
+2026-12-21-top-setup-estimate,working copy,top,final,-0.0,0.0,1.0,,0,,73898,with late taps and the longer wires for changed nets on the global routes: one tap from 155 um left a 382.7 ps slew
+2026-12-21-top-setup-estimate,b30a118,top,groute,-167.1,-37677.5,-22.9,423676,,,,first global route of the flow; -40.6 ps (total -375.1) after repair; 111 late taps
+2026-12-21-top-setup-estimate,b30a118,top,final,-0.0,0.0,0.8,,0,,73882,routed top: 36284 setup and 3779 design repair buffers; sign-off slack 99 of 99 and electrical 31 of 31 on this DEF
+2026-12-21-top-setup-estimate,working copy,top,final,-0.0,0.0,0.3,,0,,76617,the flow with forks padded at the return-stream inputs: 5121 hold cells but 42936 setup repair buffers; not landed
