@@ -693,7 +693,7 @@ Level               Die (um)               Core (um)              Utilization   
 ``wb_slice``        120.366 x 61.020       118.206 x 58.860       56.2% at the   16,549
                                                                   floorplan,     routed
                                                                   65.6% routed
-``nemunas_wb``      535.464 x 203.580      535.464 x 203.580      59% placed     88,047
+``nemunas_wb``      535.464 x 203.580      535.464 x 203.580      59% placed     73,882
                                                                                  routed
 ==================  =====================  =====================  =============  ==========
 
@@ -701,18 +701,26 @@ The outlines at freeze are locked limits of the sign-off (7,345 um2 and
 109,010 um2) and do not grow.
 
 The plan's 22,000 cells a slice and 28,000 for the top are not what the
-design needs. The slice needs 16,549. The top needs 88,047, for the reasons
-below, so the design holds 220,439 cells, against about 194,000 planned.
+design needs. The slice needs 16,549. The top needs 73,882, for the reasons
+below, so the design holds 206,274 cells, against about 194,000 planned.
 
 - The spine's buses run 300 to 500 um from the west head to the far slices'
-  drop muxes, and their repeaters number 46,879 setup repair buffers and
-  7,635 design repair buffers, where the plan took about 7,000. Their global
+  drop muxes, and their repeaters number 36,284 setup repair buffers and
+  3,779 design repair buffers, where the plan took about 7,000. Their global
   routes take about 1.5 times the wire that the placement's estimates give
-  them, and the repairs behind the tree and on the global routes buffer
-  for that (*Run 2026-12-20: top, timing correlation*).
+  them. Setup repair ahead of routing now sizes the repeaters for that
+  wire (1.3 times the resistance, 1.45 times the capacitance); repeaters
+  sized for the plain estimate had missed by up to 366 ps on the first
+  global routes and took 46,879 and 7,635 buffers (*Run 2026-12-21: top,
+  setup repair for the routed wires, late taps*; *Run 2026-12-20: top,
+  timing correlation*).
 - The west head's inputs hold against the mean clock arrival under 5%
-  derates on about 450 ps of tree, and take 8,120 hold buffers.
-- Every port has a buffer of its own (10,702).
+  derates on about 450 ps of tree, and take 8,710 hold buffers. The flow's
+  timer gives a port's budget no credit for the tree that the reference
+  register and the capturing register share, so a later common point in
+  the tree would not cut them; a shorter tree would, and was not built
+  (*Run 2026-12-21: top, hold cells and the tree*).
+- Every port has a buffer of its own (10,706).
 
 12 Scan
 =======
