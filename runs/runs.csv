@@ -78,3 +78,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-top-setup-estimate,b30a118,top,groute,-167.1,-37677.5,-22.9,423676,,,,first global route of the flow; -40.6 ps (total -375.1) after repair; 111 late taps
 2026-12-21-top-setup-estimate,b30a118,top,final,-0.0,0.0,0.8,,0,,73882,routed top: 36284 setup and 3779 design repair buffers; sign-off slack 99 of 99 and electrical 31 of 31 on this DEF
 2026-12-21-top-setup-estimate,working copy,top,final,-0.0,0.0,0.3,,0,,76617,the flow with forks padded at the return-stream inputs: 5121 hold cells but 42936 setup repair buffers; not landed
+2026-12-21-release-1.2,a2fb9e8,slice,signoff,42.6,,3.7,,0,2476.6,16549,make signoff from a clean clone: SIGNOFF PASS 29 checks; same final DEF as releases 1.0 and 1.1
+2026-12-21-release-1.2,a2fb9e8,top,signoff,0.0,,1.9,,0,7504.4,73882,SIGNOFF PARTIAL 25 passed none failed; record written (--record); ir 1.49% VDD 1.32% VSS; 219.8 mW; four audits not run; every own check passed
+2026-12-21-release-1.2,b30a118,top,audits,,,,,,,73882,make -j5 audit-top on the same DEF: clocks passes in every mode; sdc constrained and exceptions fail only their items that judge across modes
+2026-12-21-release-1.2,b30a118,top,early,,,,,,,73882,make early-final-top on the same DEF: sdc 48 constrained 40 exceptions 3 items passed in every mode with ideal clocks
