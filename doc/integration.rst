@@ -17,9 +17,9 @@ each slice. The ports, registers and ordering rules are defined in
 *Nemunas-WB Interface*. This document gives the views that chip integration
 takes and what the SM around the block must provide.
 
-The block is not signed off as a whole. Release 1.1 is commit ``2dec6cf``
-(*Nemunas-WB Release 1.1*), with the layout of release 1.0, commit
-``e5e7943``: the slice gives SIGNOFF PASS, and the top's layout meets setup
+The block is not signed off as a whole. Release 1.2 is commit ``a2fb9e8``
+(*Nemunas-WB Release 1.2*), with the slice of releases 1.0 and 1.1 and a
+new top layout: the slice gives SIGNOFF PASS, and the top's layout meets setup
 and hold in every mode at SS, TT and FF (sign-off's slack check, 99 of 99
 items), passes sign-off's electrical, ir, routing, drc and lvs checks, and
 passes flat timing with the slices' netlists in every mode. The items that
@@ -108,10 +108,9 @@ flow's SPEF. The long ``scan_out`` and ``hold_alu`` nets to the east edge
 differ most.
 
 The results are listed below, from ``make handoff-check
-HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` in release 1.0's clone of
-commit ``e5e7943``, whose top views release 1.1 keeps (the same layout),
-against the slack reports of that run's sign-off of the
-top (*Run 2026-12-21: release 1.0, whole sign-off*). It passed: the abstract
+HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` in release 1.2's clone of
+commit ``a2fb9e8``, against the slack reports of that run's sign-off of the
+top (*Run 2026-12-21: release 1.2, whole sign-off*). It passed: the abstract
 with 0 faults, and the models at SS, TT and FF with 0 faults. The worst
 column gives the largest difference of any port from the others.
 
@@ -119,12 +118,12 @@ column gives the largest difference of any port from the others.
 Corner     Clock      Reference register, late    Sign-off   Worst      Spread
                       and early (ps)              mean (ps)  port (ps)  (ps)
 =========  =========  ==========================  =========  =========  ========
-SS         clk        400.5, 345.2                377.2      +23.3      72.2
-TT         clk        300.9, 260.3                285.1      +16.4      51.2
-FF         clk        244.7, 212.5                233.0      +12.4      43.2
-SS         tck        172.1, 149.9                172.8      +24.8      78.3
-TT         tck        122.3, 108.3                124.1      +18.7      58.9
-FF         tck        93.9, 84.9                  96.5       +15.4      47.2
+SS         clk        384.1, 330.2                363.8      +21.8      26.4
+TT         clk        292.8, 253.0                279.0      +17.0      30.1
+FF         clk        241.8, 209.3                230.9      +12.7      30.3
+SS         tck        169.5, 149.8                168.8      +22.7      78.6
+TT         tck        120.2, 108.9                121.4      +17.3      59.0
+FF         tck        92.5, 84.8                  94.3       +14.3      47.0
 =========  =========  ==========================  =========  =========  ========
 
 The abstract check passed on 10,711 pins with 13,077 shapes and on every
@@ -197,15 +196,16 @@ Feed points                 three on each of those straps under the pad,
                             6 um apart
 ==========================  ===================================================
 
-With these bumps, sign-off's static drop of the top is 1.50% on VDD and
-1.52% on VSS, against a budget of 1.8% in the top, both at the top's own
-cells in the west head, and the slice's own is 0.30% and 0.41% against
-0.6%. The slice's abstract gives each of its M6 supply straps as pieces of
-up to 10 um, cut midway between the top's M7 straps, since sign-off's
-analysis takes a block's current at the centre of each supply shape; with
-one shape a strap it read 2.49% and 2.43% at the slices' centres. The
+With these bumps, sign-off's static drop of the top is 1.49% on VDD and
+1.32% on VSS, against a budget of 1.8% in the top, both at the top's own
+cells in the west head (the clock root and a logic cell), and the slice's
+own is 0.30% and 0.41% against 0.6%. The slice's abstract gives each of its
+M6 supply straps as pieces of up to 10 um, cut midway between the top's M7
+straps, since sign-off's analysis takes a block's current at the centre of
+each supply shape; with one shape a strap it read 2.49% and 2.43% at the
+slices' centres on release 1.0's layout. The
 project's own solver, with each slice's current spread over its pins
-(``make ir-top``), reads 1.53% and 1.67%. All these figures are estimates,
+(``make ir-top``), reads 1.53% and 1.41%. All these figures are estimates,
 since each macro counts as 1.2 mW. The grid is derived in *Nemunas-WB
 Load-Return Writeback Stage*, section 10.
 
@@ -220,29 +220,29 @@ input transition (the models' ``min_clock_tree_path`` and
 =======  ==========================================  ===========  ===========  ===========
 Clock    Requirement                                 SS (ps)      TT (ps)      FF (ps)
 =======  ==========================================  ===========  ===========  ===========
-``clk``  1.0 GHz in mission, MBIST and capture,      319 to 431   241 to 317   197 to 254
+``clk``  1.0 GHz in mission, MBIST and capture,      302 to 375   236 to 290   196 to 243
          100 MHz in scan shift
-``tck``  at most 50 MHz, asynchronous to ``clk``,    122 to 181   87 to 130    67 to 101
+``tck``  at most 50 MHz, asynchronous to ``clk``,    118 to 176   84 to 126    65 to 99
          may stop
 =======  ==========================================  ===========  ===========  ===========
 
 These are the rising edges of the release's models (``make handoff`` in the
-release run's clone of commit ``e5e7943``); ``tdo``'s falling-edge register
-is reached in 66 to 107 ps at SS.
+release run's clone of commit ``a2fb9e8``); ``tdo``'s falling-edge register
+is reached in 62 to 101 ps at SS.
 
 The port budgets of the block count from the mean clock arrival at its own
-registers, which sign-off puts at 377.2 ps at SS, 285.1 ps at TT and 233.0 ps
+registers, which sign-off puts at 363.8 ps at SS, 279.0 ps at TT and 230.9 ps
 at FF behind the ``clk`` pin (the release run's sign-off of the top). The
 chip's clock tree must therefore reach the ``clk`` pin that much ahead of the
 registers that talk to the block for the budgets of *Nemunas-WB Load-Return
 Writeback Stage*, section 8.1, to hold. The clock tree reaches the slices'
 clock pins early by their own insertion delay. After clock tree synthesis
-the tree of ``clk`` had 5,662 sinks, 274 buffers and 14 levels, with 244.3
-to 419.4 ps to its sinks and a largest slew of 58.2 ps at a register, on
-estimated wires (``build/nemunas_wb/6_1_cts.log`` of the release run). On
-the routed layout the top's clock check reads a largest clock-pin slew of
-58.9 ps at TT, and every port register within 8.9 ps of the mean at SS
-(``make clocks-top``, release run).
+the tree of ``clk`` had 5,662 sinks, 333 buffers of which 274 drive
+registers, with 227.8 to 406.0 ps to its sinks and a largest slew of
+58.8 ps at a register, on estimated wires (``build/nemunas_wb/6_1_cts.log``
+of the release run). On the routed layout the top's clock check reads a
+largest clock-pin slew of 49.3 ps at TT, and every port register within
+14.4 ps of the mean at SS in func mode (``make clocks-top``, release run).
 
 ``tdo`` changes on the falling edge of ``tck``. While ``test_mode`` is high,
 a clock mux inside the block clocks the ``tck`` domain from ``clk``.
@@ -329,10 +329,10 @@ estimate.
 ==========================  ===========================================  ==========================================
 Limit                       Figure                                       Run
 ==========================  ===========================================  ==========================================
-Static drop (estimate)      sign-off reads VDD 1.50%, VSS 1.52% against  release run of commit ``2dec6cf``
-                            1.8%, with the slice's supply shapes in      (*Run 2026-12-21: release 1.1, whole
+Static drop (estimate)      sign-off reads VDD 1.49%, VSS 1.32% against  release run of commit ``a2fb9e8``
+                            1.8%, with the slice's supply shapes in      (*Run 2026-12-21: release 1.2, whole
                             pieces; the figures rest on 1.2 mW a macro   sign-off*)
-Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: release 1.0, whole
+Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: release 1.2, whole
                             take some seven hours in one run of the      sign-off*; ``make clocks-top``,
                             whole configuration and are left out of      ``make -j5 audit-top``, ``make
                             ``make signoff``; a mode a run they pass     early-final-top``
@@ -340,22 +340,23 @@ Sign-off audits             clocks, sdc, constrained and exceptions      *Run 20
                             modes at once with ideal clocks they pass,
                             and the own clock check passes in every
                             mode and corner
-Setup margin                the flow reads 0 ps of setup slack in func   release run of commit ``e5e7943``
+Setup margin                the flow reads 0 ps of setup slack in func   release run of commit ``a2fb9e8``
                             at SS; sign-off's slack check passes with
                             0 ps
-Size                        88,047 cells in the top, most of them        *Run 2026-12-20: top, timing
-                            repeaters in the spine, and 8,449 hold       correlation*; *Run 2026-12-21: top,
-                            cells on the return-stream inputs            hold cells and the tree*
+Size                        73,882 cells in the top, most of them        *Run 2026-12-21: top, setup repair
+                            repeaters in the spine, and 8,710 hold       for the routed wires, late taps*;
+                            cells on the return-stream inputs            *Run 2026-12-21: top, hold cells and
+                                                                         the tree*
 TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
                             21 ps (SS) more pessimistic than sign-off,   ``42e0122``
                             against 14.4 ns of slack
 Outline                     the M9 straps and the abstract's             routed DEF and abstract of commit
                             obstructions reach 9 nm beyond the north     ``759c96b``; the grid's scripts have
                             and south edges                              not changed since
-Macros                      no layout, so they are in neither DRC nor    release run of commit ``e5e7943``
+Macros                      no layout, so they are in neither DRC nor    release run of commit ``a2fb9e8``
                             LVS, and timing through them is an
                             estimate
-Antennas                    not judged, since the kit's LEF has no       release run of commit ``e5e7943``
+Antennas                    not judged, since the kit's LEF has no       release run of commit ``a2fb9e8``
                             antenna rules, and the abstract carries no
                             antenna values
 ==========================  ===========================================  ==========================================

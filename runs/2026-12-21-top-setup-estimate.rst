@@ -57,26 +57,26 @@ plan was kept in the saved database.
 3 Trials
 ========
 
-==========================================  =========  ===========  =========  =============  ===========  =========
-Run                                         Placement  Tree stage   Global     Global route,  Global route  Top cells,
-                                                       after        route,     total          after repair  final
-                                                       repair       first                     (total)
-==========================================  =========  ===========  =========  =============  ===========  =========
-Base (``dbabf05``)                          +108.0     -0.0         -366.1     -173,129.6     -77.8        88,047
-                                                                                              (-3,563.1)
-R1: nets spanning 60 um or more after       -0.0       -0.0         -469.7     -345,335.2     -292.0       not run
-global placement (2,250) keep to M4 to M7                                                     (-76,012.6)
-R2: setup repair on wires x1.3 (R) and      -143.8     -0.0         -182.0     -28,593.1      -330.1       not run
-x1.45 (C), at placement and behind the                                                        (-2,418.8)
+=========================================  =========  ==========  ======  =============  ============  ==========
+Run                                        Placement  Tree stage  Global  Global route,  Global route  Top cells,
+                                                      after       route,  total          after repair  final
+                                                      repair      first                  (total)
+=========================================  =========  ==========  ======  =============  ============  ==========
+Base (``dbabf05``)                         +108.0     -0.0        -366.1  -173,129.6     -77.8         88,047
+                                                                                         (-3,563.1)
+R1: nets spanning 60 um or more after      -0.0       -0.0        -469.7  -345,335.2     -292.0        not run
+global placement (2,250) keep to M4 to M7                                                (-76,012.6)
+R2: setup repair on wires x1.3 (R) and     -143.8     -0.0        -182.0  -28,593.1      -330.1        not run
+x1.45 (C), at placement and behind the                                                   (-2,418.8)
 tree
-R3: R2, and late inputs tapped nearer      -143.8     -0.0         -182.0     -28,593.1      -266.9       not run
-their root on the global routes                                                               (-26,326.0)
-R4: R3, and the repair on the global        -143.8     -0.0         -167.1     -37,677.5      -43.3        73,898
-routes estimates changed nets on the                                                          (-452.4)
+R3: R2, and late inputs tapped nearer      -143.8     -0.0        -182.0  -28,593.1      -266.9        not run
+their root on the global routes                                                          (-26,326.0)
+R4: R3, and the repair on the global       -143.8     -0.0        -167.1  -37,677.5      -43.3         73,898
+routes estimates changed nets on the                                                     (-452.4)
 same longer wires
-R5: R4, taps only from a net whose driver   -143.8     -0.0         -167.1     -37,677.5      -40.6        73,882
-stands within 60 um (the flow)                                                                (-375.1)
-==========================================  =========  ===========  =========  =============  ===========  =========
+R5: R4, taps only from a net whose         -143.8     -0.0        -167.1  -37,677.5      -40.6         73,882
+driver stands within 60 um (the flow)                                                    (-375.1)
+=========================================  =========  ==========  ======  =============  ============  ==========
 
 - R1: the plan is the *routing plan* that the gap record left untried. The
   first routes overflowed on 125,460 gcell edges (648,742 tracks on 88,468
