@@ -16,8 +16,8 @@ to ``scan_out[16b+k]``. Chains 128 to 135 hold the remaining top flip-flops,
 and chain 135 starts with the TAP's own segment, which the RTL scans through a
 multiplexer ahead of D, so that a flip-flop of the core tree drives
 ``scan_out[135]``. The routed netlists give 38,668 scan bits in chains of 283
-to 291 bits on the layout of release 1.0, commit ``e5e7943``
-(``doc/scan_chains.txt``).
+to 291 bits on the layout of release 1.2, commit ``a2fb9e8``, as on that of
+release 1.0 (``doc/scan_chains.txt``).
 
 The facts below come from the RTL, the shift and capture constraints of the
 top, and a trace of the routed netlists (``build/nemunas_wb/6_final.v`` with
