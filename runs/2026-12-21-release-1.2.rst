@@ -123,7 +123,20 @@ paths only in the modes where ``tck`` clocks the TAP). The whole
 configuration's run of the four checks was not tried again: the command is
 the same install as in release 1.0's attempt, which took some seven hours.
 
-5 A run that does not count
+5 Hand-off views
+================
+
+``make handoff`` and ``make handoff-check HANDOFF_SIGNOFF=build/signoff/nemunas_wb``
+ran in the release clone after the run (12:18 to 12:21 UTC) and passed:
+the top's abstract with 0 faults on 10,711 pins and 13,077 shapes, and its
+models at SS, TT and FF with 0 faults against the run's port slacks (10,702
+ports a corner). The figures are in *Nemunas-WB Integration Notes*, section 2.
+``make scan-description`` and ``make mbist-description`` regenerated the
+test tables from the run's netlists: the chains, their cells and order and
+the 72 status bits are unchanged; the lockup latches stand elsewhere and
+some clock gates have other sizes.
+
+6 A run that does not count
 ===========================
 
 Before this run, the top's sign-off ran in the working build with
