@@ -663,7 +663,8 @@ cross each of them every 10 um, so it leaves the top's grid over about 140
 vias a rail in each slice, some 0.2 mA each. Solved that way, with the
 workload's powers and the bumps' feed points, the drop at the slices' pins
 is 0.85% (VDD) and 0.83% (VSS), and the worst pins of the die stay the top's
-own in the west head, 1.53% and 1.67% (``make ir-top``).
+own in the west head, 1.53% and 1.67% (``make ir-top`` on release 1.1's
+layout; 1.53% and 1.41% on release 1.2's).
 
 The solver that sign-off runs takes a hardened block's current at the
 centre of each of its supply shapes. With one shape a strap, each slice's
@@ -673,11 +674,15 @@ and the M6 piece beside such a node alone dropped 8.0 mV: sign-off read
 gives each M6 supply strap as pieces of up to 10 um, cut midway between
 the top's M7 straps, the same metal; with it sign-off reads 1.50% on VDD
 and 1.52% on VSS, at the top's own cells in the west head (*Run
-2026-12-21: release 1.1, whole sign-off*).
+2026-12-21: release 1.1, whole sign-off*). On release 1.2's layout, whose
+top draws 219.8 mW on the workload against 240.4 mW, it reads 1.49% and
+1.32%, again at the top's own cells in the west head (*Run 2026-12-21:
+release 1.2, whole sign-off*).
 
 With the slice's own drop added (0.30% and 0.41%) and both scaled to 1.25
-times the workload's power, the requirement's figure is 2.25% on VDD and
-2.41% on VSS on sign-off's figures, against 3%.
+times the workload's power, the requirement's figure is 2.24% on VDD and
+2.16% on VSS on sign-off's figures of release 1.2 (2.25% and 2.41% on
+release 1.1's), against 3%.
 
 11 Sizes and RTL freeze
 =======================
