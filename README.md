@@ -92,8 +92,8 @@ regions, within 1.8% on both rails in sign-off's check (1.49% and 1.32%),
 once the slice's abstract gives its supply straps in pieces; the spine's
 repeaters sized ahead of routing for the wire that the routes take, which
 brought the first global route from -366.1 ps to -167.1 ps and the top
-from 88,047 cells to 73,882; the slew and
-capacitance of every pin, the trees that the modes hold constant included
+from 88,047 cells to 73,882; the slew and capacitance of every pin, the
+trees that the modes hold constant included
 (the ECO upsizes their drivers, sign-off's electrical check passes); the
 repeated layout steps of both levels folded into `flow/lib` (final DEFs
 unchanged); the scan chain and MBIST descriptions for test (`doc/test.rst`,
@@ -115,8 +115,9 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
   setup repair took the routes' wire into account; the placement reads
   -143.8 ps on those wires. The repair on the global routes ends at
   -40.6 ps and the ECOs close the rest. A layer plan that kept the long
-  nets off M2 and M3 made it worse, as did the earlier attempts on the
-  estimate's values and the drop bands (`runs/2026-12-21-top-setup-estimate.rst`,
+  nets off M2 and M3 made it worse, and the earlier attempts on the
+  estimate's values and the drop bands left it where it was
+  (`runs/2026-12-21-top-setup-estimate.rst`,
   `runs/2026-12-21-top-gap-trials.rst`, `runs/2026-12-20-top-correlation.rst`).
 - The top's size: 73,882 cells against a plan of 28,000, most of them
   repeaters in the spine (36,284 setup repair buffers) and hold buffers in
