@@ -185,3 +185,34 @@ rebuilt the same final DEF in the working build (SHA-256 prefix
   at FF, on about 250 ps of tree at FF): a tree a third shorter would take
   some 8 ps off each, which leaves one delay cell an input in most cases.
   It was not built.
+
+8 Cells and power by kind and region
+====================================
+
+Release 1.2's routed top (*Run 2026-12-21: release 1.2, whole sign-off*),
+its cells counted by name and by place (west head x < 29.8 um, east column
+x > 523.4 um, port strips within 2.7 um of the north and south edges, the
+spine between the slice rows), with each cell's power from that run's
+sign-off (``power/instances.tsv``, the workload at TT). The top draws
+219.8 mW with the slices; its own cells draw 64.0 mW of it, against
+84.6 mW on the layout of *Run 2026-12-20: top, timing correlation*
+(section 5).
+
+==================  ======  ======  ======  =======  =====  =======
+Kind                Cells   Head    Spine   Strips   East   mW
+==================  ======  ======  ======  =======  =====  =======
+Setup repair        36,284  1,263   34,863  36       122    41.49
+buffers
+Port buffers        10,706  1,783   26      8,658    239    4.78
+Hold buffers        8,710   8,278   3       138      291    1.26
+Synthesized logic   7,931   2,599   4,550   0        782    1.15
+Registers           5,546   5,128   12      0        406    9.83
+Design repair       3,779   459     3,291   0        29     2.61
+buffers
+Scan cells and      592     331     249     0        12     0.33
+taps
+Clock tree          334     262     51      0        21     2.55
+==================  ======  ======  ======  =======  =====  =======
+
+The setup repair buffers draw 65% of the top's own power, as before (55.1
+of 84.6 mW then), and 13.6 mW less; the hold buffers draw 2%.
