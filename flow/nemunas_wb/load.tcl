@@ -74,21 +74,20 @@ proc estimate_setup_wires {} {
     set_wire_rc -signal -resistance $r -capacitance $c
 }
 
-# A scan input that repair left behind the buffers and inverters of a
-# functional net takes a buffer of its own from a net of the same sense
-# nearer the root, and the cells that then drive nothing go. On the grant
-# registers' nets repair had buried SI pins behind the buffer trees that
-# cross the spine (over 1 ns at SS); hold repair pads them from there.
-# Chains that carry the scan bit alone, as hold cells do, stay.
+# Taps: an input that repair left behind the buffers and inverters of a
+# net takes a buffer of its own from a net of the same sense nearer the
+# root, and the cells that then drive nothing go. Chains that carry the
+# input's bit alone, as hold cells do, stay.
 set tap_count(scan_tap) 0
 set tap_count(late_tap) 0
 set tap_removed 0
 
-# One input pin onto a tap buffer of its own (prefix names it, keep marks
-# it don't-touch), from the first net of the pin's sense from the root whose
-# driver stands within reach (um), else, with fallback, from the one whose
-# driver stands nearest; returns 1 if the pin moved
-proc untangle_pin {inst pin prefix keep reach {fallback 1}} {
+# One input pin onto a tap buffer (cell) of its own, named from prefix and
+# don't-touch if keep, from the first net of the pin's sense from the root
+# whose driver stands within reach (um), else, with fallback, from the one
+# whose driver stands nearest, and only if that net lies at least steps
+# nets up from the pin; returns 1 if the pin moved
+proc untangle_pin {inst pin prefix keep reach fallback cell steps} {
     if {[$pin getNet] eq "NULL"} {
         return 0
     }
@@ -161,7 +160,7 @@ proc untangle_pin {inst pin prefix keep reach {fallback 1}} {
             set target $index
         }
     }
-    if {$best eq "" || $target < $::scan_untangle_steps} {
+    if {$best eq "" || $target < $steps} {
         return 0
     }
     set root [lindex $chain $target]
@@ -173,7 +172,7 @@ proc untangle_pin {inst pin prefix keep reach {fallback 1}} {
     }
     while {[[block] findInst "${prefix}_[incr ::tap_count($prefix)]"] ne "NULL"} {}
     set name "${prefix}_$::tap_count($prefix)"
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_isolate_buffer] $name]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $name]
     set tap [odb::dbNet_create [block] "${name}_net"]
     [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $tap
@@ -213,6 +212,9 @@ proc untangle_pin {inst pin prefix keep reach {fallback 1}} {
     return 1
 }
 
+# Scan inputs: on the grant registers' nets repair had buried SI pins
+# behind the buffer trees that cross the spine (over 1 ns at SS); hold
+# repair pads them from there.
 proc untangle_scan_taps {} {
     set moved 0
     set ::tap_removed 0
@@ -223,12 +225,13 @@ proc untangle_scan_taps {} {
         }
     }
     foreach inst $flops {
-        incr moved [untangle_pin $inst [$inst findITerm SI] scan_tap 1 $::scan_tap_reach]
+        incr moved [untangle_pin $inst [$inst findITerm SI] scan_tap 1 $::scan_tap_reach 1 \
+            $::scan_isolate_buffer $::scan_untangle_steps]
     }
     puts "scan taps: $moved SI pins on buffers of their own nearer their flops, $::tap_removed cells without loads removed"
 }
 
-# The same for functional inputs on the paths that still miss setup after
+# Functional inputs on the paths that still miss setup after
 # a repair: a grant that feeds the router's idle register took the grant's
 # buffer tree along the spine and back (over 1 ns at SS), and repair had
 # set that end apart as out of reach. Taps from a net nearer the root
@@ -264,7 +267,8 @@ proc untangle_late_taps {} {
         if {$inst eq "NULL"} {
             continue
         }
-        incr moved [untangle_pin $inst [$inst findITerm $pin_name] late_tap 0 $::late_tap_reach 0]
+        incr moved [untangle_pin $inst [$inst findITerm $pin_name] late_tap 0 $::late_tap_reach 0 \
+            $::late_tap_buffer $::late_tap_steps]
     }
     puts "late taps: $moved inputs on late paths on buffers of their own, $::tap_removed cells without loads removed"
 }

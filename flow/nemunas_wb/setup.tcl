@@ -204,6 +204,9 @@ set late_tap_paths_per_end  16
 # register stands 51 um from its gate. A tap from the nearest driver
 # instead put a BUFx2 155 um from a slice pin (383 ps of slew).
 set late_tap_reach          60
+# Tap buffer, and the nets it must lie up from the pin, as for scan taps
+set late_tap_buffer         BUFx2_ASAP7_75t_L
+set late_tap_steps          2
 
 # A tap's source is the first net from the root whose driver stands this
 # close to the flop (um)
