@@ -30,12 +30,15 @@ proc hook_cts_limits {skew slew} {
 # added 5,937 buffers, 5,159 of them in the port strips. Setup repair there
 # changes few cells at a time, each step timed: the whole repair was taken
 # back (RSZ-9930) after small changes upstream, and on one such database
-# -few_cells took the worst slack from -455 to -193 ps.
+# -few_cells took the worst slack from -455 to -193 ps. It also sizes only:
+# where it took a buffering step it put in some 9,000 buffers, and the
+# nets it changed read -213 ps once routed again, while a repair that
+# only sized cells took the same routes from -201 to -26 ps.
 proc hook_groute_repair {kind} {
     if {$kind eq "hold"} {
         return -hold_missed_only
     }
-    return -few_cells
+    return {-few_cells -skip_buffering -skip_buffer_removal}
 }
 
 # Repair options of an ECO on a routed database: setup repair changes few
@@ -44,5 +47,11 @@ proc hook_eco_repair {kind} {
     if {$kind eq "setup"} {
         return -few_cells
     }
+    return -hold_missed_only
+}
+
+# Hold repair behind the tree pads only the ends that miss the margin: by
+# default it also padded some 3,000 scan hops that met it narrowly
+proc hook_tree_repair {kind} {
     return -hold_missed_only
 }
