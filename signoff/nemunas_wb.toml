@@ -43,7 +43,7 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "build/views/fakeregfile_64x64_ss.lib", typical = "build/views/fakeregfile_64x64_tt.lib", fast = "build/views/fakeregfile_64x64_ff.lib" }
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# The hardened slice: the placed slice's abstract and timing models
+# The hardened slice: the routed slice's abstract and timing models
 [[macro]]
 name = "wb_slice"
 lef = "$slice_views/wb_slice.lef"

@@ -57,8 +57,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
 untangle_scan_taps
 detailed_placement
+pad_port_forks $hold_fork_ports $hold_fork_cell $hold_fork_passes $repair_hold_margin
+detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent \
+    {*}[run_hook tree_repair hold]
 detailed_placement
 check_placement -verbose
 check_supplies {VDD VSS}

@@ -23,7 +23,8 @@ report_stage ${to_stage}_before
 # In capture the TAP's inputs need about 500 ps of hold delay against the
 # core tree, under a bound of one core period: setup is repaired after hold,
 # so that the hold cells are sized back within the bound
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent \
+    {*}[run_hook tree_repair hold]
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin 0 -max_buffer_percent $repair_hold_buffer_percent
 detailed_placement

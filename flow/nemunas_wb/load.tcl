@@ -51,6 +51,66 @@ proc add_port_margins {} {
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::flat_input_hold_margin}] -add_delay $ports
 }
 
+# Hold delay that all loads of an input port need goes once at the fork
+# behind the port's buffer: while the worst load misses the margin, one
+# delay cell more drives them all, up to passes cells a port. Hold repair
+# then pads each load alone for what it still misses, and the later setup
+# repairs see the fork cells like any other.
+
+# The net behind an input port's one buffer and the worst hold slack of its
+# loads, or nothing for a port with other loads
+proc port_fork_slack {port} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        return {}
+    }
+    set outs [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+    if {[llength $outs] != 1} {
+        return {}
+    }
+    set fork [get_nets -of_objects $outs]
+    set worst ""
+    foreach pin [get_pins -of_objects $fork -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return {}
+    }
+    return [list $fork $worst]
+}
+
+# Pads the forks of the input ports that match patterns with cell, each
+# pass one cell a fork whose worst load is under margin
+proc pad_port_forks {patterns cell passes margin} {
+    set ports [get_ports -filter "direction == input" $patterns]
+    set total 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        # Every fork is timed before any cell goes in: timing each after
+        # an insertion costs a timing update a port
+        set forks {}
+        foreach port $ports {
+            set found [port_fork_slack $port]
+            if {[llength $found] && [lindex $found 1] < $margin} {
+                lappend forks [lindex $found 0]
+            }
+        }
+        set added 0
+        foreach fork $forks {
+            insert_buffer -buffer_cell $cell -net $fork -buffer_name port_hold -net_name port_hold
+            incr added
+        }
+        incr total $added
+        if {!$added} {
+            break
+        }
+    }
+    puts "pad_port_forks: $total cells on the forks of [llength $ports] inputs"
+}
+
 # Wire values for the top's estimates
 # The spine's buses take M2 as much as M4 where the spine is busy, and
 # repairs on the mid-stack value alone (M4 and M5) left them about 300 ps

@@ -16,7 +16,7 @@ else
 TOP_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 endif
 
-# Slice views: the placed slice's abstract and timing models, which the
+# Slice views: the routed slice's abstract and timing models, which the
 # slice's rules make. TOP_SLICE_VIEWS may name another folder with the same
 # four files.
 TOP_SLICE       := wb_slice

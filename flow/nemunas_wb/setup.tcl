@@ -228,6 +228,14 @@ set repair_setup_margin     10
 set repair_hold_margin      5
 set repair_hold_buffer_percent 20
 
+# Each return-stream input feeds two skid entries, and both need 30 to
+# 50 ps of hold at FF against the mean arrival. The delay that both need
+# goes once at the fork behind the port's buffer, before hold repair pads
+# each entry alone.
+set hold_fork_ports         {ret_*}
+set hold_fork_cell          HB4xp67_ASAP7_75t_L
+set hold_fork_passes        4
+
 # On global routes hold is repaired to no margin. With the tree's 5 ps, it
 # padded some 6,500 port ends that met hold narrowly, in the port strips,
 # and the strips' setup paths then took detours; the ECO pads what the
