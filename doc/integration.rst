@@ -343,10 +343,11 @@ Sign-off audits             clocks, sdc, constrained and exceptions      *Run 20
 Setup margin                the flow reads 0 ps of setup slack in func   release run of commit ``a2fb9e8``
                             at SS; sign-off's slack check passes with
                             0 ps
-Size                        73,882 cells in the top, most of them        *Run 2026-12-21: top, setup repair
-                            repeaters in the spine, and 8,710 hold       for the routed wires, late taps*;
-                            cells on the return-stream inputs            *Run 2026-12-21: top, hold cells and
-                                                                         the tree*
+Size                        73,882 cells in the top of release 1.2,      *Run 2026-12-21: top, setup repair
+                            most of them repeaters in the spine, and     for the routed wires, late taps*;
+                            8,710 hold cells on the return-stream        *Run 2026-12-21: top, hold delay at
+                            inputs; the layout of commit ``0ed9008``     the input forks, repair on the
+                            holds 70,113, with 5,154 hold cells          routes*
 TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
                             21 ps (SS) more pessimistic than sign-off,   ``42e0122``
                             against 14.4 ns of slack

@@ -698,7 +698,7 @@ Level               Die (um)               Core (um)              Utilization   
 ``wb_slice``        120.366 x 61.020       118.206 x 58.860       56.2% at the   16,549
                                                                   floorplan,     routed
                                                                   65.6% routed
-``nemunas_wb``      535.464 x 203.580      535.464 x 203.580      59% placed     73,882
+``nemunas_wb``      535.464 x 203.580      535.464 x 203.580      59% placed     70,113
                                                                                  routed
 ==================  =====================  =====================  =============  ==========
 
@@ -706,12 +706,13 @@ The outlines at freeze are locked limits of the sign-off (7,345 um2 and
 109,010 um2) and do not grow.
 
 The plan's 22,000 cells a slice and 28,000 for the top are not what the
-design needs. The slice needs 16,549. The top needs 73,882, for the reasons
-below, so the design holds 206,274 cells, against about 194,000 planned.
+design needs. The slice needs 16,549. The top needs 70,113, for the reasons
+below, so the design holds 202,505 cells, against about 194,000 planned
+(``make vt-top`` on the layout of commit ``0ed9008``).
 
 - The spine's buses run 300 to 500 um from the west head to the far slices'
-  drop muxes, and their repeaters number 36,284 setup repair buffers and
-  3,779 design repair buffers, where the plan took about 7,000. Their global
+  drop muxes, and their repeaters number 36,182 setup repair buffers and
+  3,823 design repair buffers, where the plan took about 7,000. Their global
   routes take about 1.5 times the wire that the placement's estimates give
   them. Setup repair ahead of routing now sizes the repeaters for that
   wire (1.3 times the resistance, 1.45 times the capacitance); repeaters
@@ -720,11 +721,16 @@ below, so the design holds 206,274 cells, against about 194,000 planned.
   setup repair for the routed wires, late taps*; *Run 2026-12-20: top,
   timing correlation*).
 - The west head's inputs hold against the mean clock arrival under 5%
-  derates on about 450 ps of tree, and take 8,710 hold buffers. The flow's
-  timer gives a port's budget no credit for the tree that the reference
-  register and the capturing register share, so a later common point in
-  the tree would not cut them; a shorter tree would, and was not built
-  (*Run 2026-12-21: top, hold cells and the tree*).
+  derates on about 450 ps of tree, and take 5,154 hold cells: 2,381 delay
+  cells on the forks of the 1,641 return-stream inputs, each serving both
+  skid entries behind its port, and 2,773 hold buffers for what single
+  ends still miss, against 8,710 hold buffers when every skid entry was
+  padded alone (*Run 2026-12-21: top, hold delay at the input forks,
+  repair on the routes*). The flow's timer gives a port's budget no credit
+  for the tree that the reference register and the capturing register
+  share, so a later common point in the tree would not cut them; a
+  shorter tree would, and was not built (*Run 2026-12-21: top, hold cells
+  and the tree*).
 - Every port has a buffer of its own (10,706).
 
 12 Scan
