@@ -332,14 +332,10 @@ Limit                       Figure                                       Run
 Static drop (estimate)      sign-off reads VDD 1.49%, VSS 1.32% against  release run of commit ``a2fb9e8``
                             1.8%, with the slice's supply shapes in      (*Run 2026-12-21: release 1.2, whole
                             pieces; the figures rest on 1.2 mW a macro   sign-off*)
-Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: release 1.2, whole
-                            take some seven hours in one run of the      sign-off*; ``make clocks-top``,
-                            whole configuration and are left out of      ``make -j5 audit-top``, ``make
-                            ``make signoff``; a mode a run they pass     early-final-top``
-                            every item that one mode decides, all
-                            modes at once with ideal clocks they pass,
-                            and the own clock check passes in every
-                            mode and corner
+Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: top, the whole
+                            pass in a run of the whole configuration     sign-off configuration tried
+                            on release 1.2's layout (3 h 25 min);        again* (run A, commit ``f6ab12e``)
+                            ``make signoff`` now runs the top whole
 Setup margin                the flow reads 0 ps of setup slack in func   release run of commit ``a2fb9e8``
                             at SS; sign-off's slack check passes with
                             0 ps
@@ -348,6 +344,12 @@ Size                        73,882 cells in the top of release 1.2,      *Run 20
                             8,710 hold cells on the return-stream        *Run 2026-12-21: top, hold delay at
                             inputs; the layout of commit ``0ed9008``     the input forks, repair on the
                             holds 70,113, with 5,154 hold cells          routes*
+Timing models of commit     at SS, ``scan_out[84]`` and                  ``make handoff-check`` in a clean
+``0ed9008``                 ``scan_out[79]`` differ from sign-off by     working copy of commit ``0ed9008``
+                            27.0 to 29.2 ps more than the other ports,   (*Run 2026-12-21: top, hold delay
+                            beyond the check's 26.7 ps; sign-off gives   at the input forks, repair on the
+                            them 140.6 to 446.4 ps of slack; TT and FF   routes*, section 5)
+                            pass
 TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
                             21 ps (SS) more pessimistic than sign-off,   ``42e0122``
                             against 14.4 ns of slack

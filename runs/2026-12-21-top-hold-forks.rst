@@ -109,7 +109,7 @@ these paths is met at every later stage (the flow's final report: -0.0 ps
 worst, 0.0 ps total, all ends).
 
 5 Checks on the routed layout
-============================
+=============================
 
 In a clean working copy of commit ``0ed9008`` (the layout above), at
 15:00 to 15:30:

@@ -82,3 +82,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-release-1.2,a2fb9e8,top,signoff,0.0,,1.9,,0,7504.4,73882,SIGNOFF PARTIAL 25 passed none failed; record written (--record); ir 1.49% VDD 1.32% VSS; 219.8 mW; four audits not run; every own check passed
 2026-12-21-release-1.2,b30a118,top,audits,,,,,,,73882,make -j5 audit-top on the same DEF: clocks passes in every mode; sdc constrained and exceptions fail only their items that judge across modes
 2026-12-21-release-1.2,b30a118,top,early,,,,,,,73882,make early-final-top on the same DEF: sdc 48 constrained 40 exceptions 3 items passed in every mode with ideal clocks
+2026-12-21-top-hold-forks,working copy,top,final,-0.0,0.0,-0.0,,0,,79475,T: hold repair behind the tree pads only ends that miss; the repair on the global routes kept a buffering step (8796 buffers in); 43847 setup buffers
+2026-12-21-top-hold-forks,working copy,top,final,-0.0,0.0,0.5,,0,,79705,T with the global routes' first setup repair left out: -213.1 ps after the repair once routed again; 44148 setup buffers
+2026-12-21-top-hold-forks,working copy,top,final,-0.0,0.0,0.2,,0,,73863,S: the repair on the global routes sizes cells only; that stage ends at -13.8 ps (total -39.2)
+2026-12-21-top-hold-forks,working copy,top,final,-0.0,0.0,0.4,,0,,72547,T and S: 7186 hold cells; 36658 setup buffers
+2026-12-21-top-hold-forks,0ed9008,top,final,-0.0,0.0,1.8,,0,,70113,T S and forks (the flow): 2381 fork cells and 2773 hold cells against 8710; 36182 setup buffers; global routes end at -22.9 ps (total -44.0); final DEF 14530abccba8b164
+2026-12-21-top-audit-retry,f6ab12e,top,signoff,0.0,,1.9,,0,7504.4,73882,run A: the whole configuration in 3 h 25 min; clocks sdc constrained exceptions routing levels goals pass; SIGNOFF FAIL on record alone (4 figures never recorded)

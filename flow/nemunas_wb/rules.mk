@@ -234,15 +234,15 @@ final-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 image-top: $(TOP_BUILD)/4_place.png
 image-final-top: $(TOP_BUILD)/6_final.png
 
-# Whole sign-off of the final layout, after the slice's own; it takes most
-# of the machine, so it runs alone
-# Every check but clocks, sdc, constrained and exceptions, whose timing
-# audit does not end within a session on the routed top (signoff/pending);
-# make clocks-top and make ci-early-top stand in for them
-TOP_SIGNOFF_CHECKS := project,function,logic,layout,decks,corners,parasitics,slack,electrical
+# Whole sign-off of the final layout, after the slice's own, every check of
+# the configuration in one run; it takes most of the machine at first and
+# some three and a half hours in all, most of it the timing audits, which
+# run two modes at a time. TOP_SIGNOFF_ARGS adds options, such as --record
+# after a change that moves the top's figures.
+TOP_SIGNOFF_ARGS ?=
 
 signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
-	signoff run signoff/$(TOP).toml --only $(TOP_SIGNOFF_CHECKS)
+	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_ARGS)
 
 # Constraints and taps before routing, on the placed DEF
 early-top: $(TOP_BUILD)/4_place.def
