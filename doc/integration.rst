@@ -349,7 +349,9 @@ Timing models of commit     at SS, ``scan_out[84]`` and                  ``make 
                             27.0 to 29.2 ps more than the other ports,   (*Run 2026-12-21: top, hold delay
                             beyond the check's 26.7 ps; sign-off gives   at the input forks, repair on the
                             them 140.6 to 446.4 ps of slack; TT and FF   routes*, section 5)
-                            pass
+                            pass; a model from sign-off's own SS
+                            extraction passes, so the flow's extraction
+                            of those nets is the cause
 TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
                             21 ps (SS) more pessimistic than sign-off,   ``42e0122``
                             against 14.4 ns of slack

@@ -141,10 +141,16 @@ ports differ from the others by more than the registers' spread of
 ``scan_out[79]`` by +28.6 ps and +27.0 ps; sign-off gives them 140.6 to
 446.4 ps of slack. TT and FF pass (worst +20.8 ps against 28.6 ps, and
 +16.0 ps against 29.2 ps). The long ``scan_out`` nets to the east edge
-already differed most on release 1.2's layout (+21.8 ps at SS), which the
-integration notes put down to the flow's extraction against sign-off's;
-that was not measured again here. The check stays as it is, and the miss
-is listed in the README.
+already differed most on release 1.2's layout (+21.8 ps at SS). A probe
+wrote the SS model again from sign-off's own SS extraction of run B
+(``make HANDOFF_VIEWS=build/probe_views
+FLOW_SPEF=build/signoff/nemunas_wb/parasitics/SS.spef
+build/probe_views/nemunas_wb_ss.lib``) and ran the same comparison on it:
+it passed, inputs within -0.2 to +0.1 ps of one another and outputs
+within -22.1 to -1.2 ps. The miss is the flow's extraction of those nets
+against sign-off's, not the layout. The hand-off views are still written
+from the flow's extraction, the check stays as it is, and the miss is
+listed in the README.
 
 6 Sign-off
 ==========
