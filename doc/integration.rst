@@ -25,6 +25,14 @@ items), passes sign-off's electrical, ir, routing, drc and lvs checks, and
 passes flat timing with the slices' netlists in every mode. The items that
 remain open are listed in section 8.
 
+The layout of commit ``0ed9008`` is newer than the release: the same
+ports, RTL, constraints and slice, with 70,113 cells in the top against
+73,882. Both levels give SIGNOFF PASS on it, the top in a run of its whole
+configuration, the four timing audits included (*Run 2026-12-21: top, the
+whole sign-off configuration tried again*, run B). Its hand-off views were
+written and checked in the same working copy; the top's timing model at
+SS misses the check on two scan outputs (section 8).
+
 2 Hand-off views
 ================
 

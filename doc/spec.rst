@@ -677,12 +677,16 @@ and 1.52% on VSS, at the top's own cells in the west head (*Run
 2026-12-21: release 1.1, whole sign-off*). On release 1.2's layout, whose
 top draws 219.8 mW on the workload against 240.4 mW, it reads 1.49% and
 1.32%, again at the top's own cells in the west head (*Run 2026-12-21:
-release 1.2, whole sign-off*).
+release 1.2, whole sign-off*). On the layout of commit ``0ed9008``
+(219.8 mW) it reads 1.46% and 1.27% (*Run 2026-12-21: top, the whole
+sign-off configuration tried again*, run B), and ``make ir-top`` 1.44%
+and 1.37%.
 
 With the slice's own drop added (0.30% and 0.41%) and both scaled to 1.25
 times the workload's power, the requirement's figure is 2.24% on VDD and
 2.16% on VSS on sign-off's figures of release 1.2 (2.25% and 2.41% on
-release 1.1's), against 3%.
+release 1.1's; 2.20% and 2.10% on the layout of commit ``0ed9008``),
+against 3%.
 
 11 Sizes and RTL freeze
 =======================

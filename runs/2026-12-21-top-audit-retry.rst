@@ -80,5 +80,56 @@ early-final-top`` stay as quicker checks while working.
 3 Run B
 =======
 
-Run B's timing runs ended at 2,532 s (slack 99 of 99 items and
-electrical 31 of 31 passed); its audits began about 15:52.
+Run B ran the whole configuration on the layout of commit ``0ed9008``
+(top final DEF SHA-256 prefix ``14530abccba8b164``, the slice's as
+before) in a clean working copy, with ``--record``, from 15:09 to 18:09
+(``real 180m4s``). Its timing runs ended at 2,532 s; the audits ran two
+modes at a time from about 15:52 (capture and shift, then mbist and tap,
+then func alone from about 17:25)::
+
+    PASS  power        3 of 3 items passed, 1944 s
+    PASS  electrical   31 of 31 items passed, 2531 s
+    PASS  slack        99 of 99 items passed, 2532 s
+    PASS  ir           2 of 2 items passed, 8028 s
+    PASS  exceptions   3 of 3 items passed, 10370 s
+    PASS  clocks       34 of 34 items passed, 10370 s
+    PASS  constrained  40 of 40 items passed, 10372 s
+    PASS  sdc          48 of 48 items passed, 10395 s
+    PASS  routing      6 of 6 items passed, 10791 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nemunas_wb: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The slice's own sign-off in the same working copy gave SIGNOFF PASS (29
+checks). The run's figures, written into ``runs/signoff.csv`` and
+committed from it:
+
+==========================  ==================  ==================
+Figure                      Release 1.2 (run A  Commit ``0ed9008``
+                            and the release)    (run B)
+==========================  ==================  ==================
+Setup slack                 0 ps                0 ps
+Hold slack                  +1.9 ps             +1.6 ps
+Cell area (top)             7,504.4 um2         7,380.4 um2
+Wire length                 1,713,763 um        1,700,489 um
+Power on the workload       219.82 mW           219.84 mW
+Drop, VDD and VSS           1.49%, 1.32%        1.46%, 1.27%
+Clock-pin slew (TT)         49.5 ps             46.0 ps
+Timed endpoints             123,135             123,135
+Exceptions, excepted ends   22, 1,603           22, 1,603
+==========================  ==================  ==================
+
+The pending rows that the run still read drew "nothing fails under the
+pending row"; the rows left the list in the commit after it.
+
+4 What is left
+==============
+
+- ``make signoff`` as now committed (the top's whole configuration,
+  comparing its figures with ``runs/signoff.csv``) has not been run from a
+  clean clone; the runs above ran its steps one by one.
+- Run B and the project's checks of the same layout ran in a working copy
+  beside run A; their times are those of a shared machine.

@@ -88,3 +88,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-top-hold-forks,working copy,top,final,-0.0,0.0,0.4,,0,,72547,T and S: 7186 hold cells; 36658 setup buffers
 2026-12-21-top-hold-forks,0ed9008,top,final,-0.0,0.0,1.8,,0,,70113,T S and forks (the flow): 2381 fork cells and 2773 hold cells against 8710; 36182 setup buffers; global routes end at -22.9 ps (total -44.0); final DEF 14530abccba8b164
 2026-12-21-top-audit-retry,f6ab12e,top,signoff,0.0,,1.9,,0,7504.4,73882,run A: the whole configuration in 3 h 25 min; clocks sdc constrained exceptions routing levels goals pass; SIGNOFF FAIL on record alone (4 figures never recorded)
+2026-12-21-top-audit-retry,0ed9008,top,signoff,0.0,,1.6,,0,7380.4,70113,run B: the whole configuration with --record in 3 h: SIGNOFF PASS 29 checks; ir 1.46% VDD 1.27% VSS; 219.8 mW; slice SIGNOFF PASS in the same copy
