@@ -288,10 +288,12 @@ ir-top-%: export IR_NET = $*
 # Timing audits of the top, a mode a run
 # ----------------------------------------------------------------------------
 # Sign-off's audit behind clocks, sdc, constrained and exceptions takes
-# about 70 minutes a mode on the routed top with five side by side, and a
-# run of the top's own configuration audits two modes at a time, some seven
-# hours. Each mode here gets a copy of that configuration with the other
-# modes left out, and the five runs go side by side (make -j5 audit-top).
+# about 70 minutes a mode on the routed top with five side by side; the
+# top's whole configuration, which make signoff runs, audits two modes at a
+# time and took three to three and a half hours in all. These targets are
+# quicker checks while working: each mode gets a copy of that
+# configuration with the other modes left out, and the five runs go side
+# by side (make -j5 audit-top).
 
 # A copy with one mode fails, by construction, the items that judge across
 # modes (limits of the other modes unmatched, shift's period against the

@@ -98,15 +98,13 @@ proc pad_port_forks {patterns cell passes margin} {
                 lappend forks [lindex $found 0]
             }
         }
-        set added 0
-        foreach fork $forks {
-            insert_buffer -buffer_cell $cell -net $fork -buffer_name port_hold -net_name port_hold
-            incr added
-        }
-        incr total $added
-        if {!$added} {
+        if {![llength $forks]} {
             break
         }
+        foreach fork $forks {
+            insert_buffer -buffer_cell $cell -net $fork -buffer_name port_hold -net_name port_hold
+        }
+        incr total [llength $forks]
     }
     puts "pad_port_forks: $total cells on the forks of [llength $ports] inputs"
 }
