@@ -32,7 +32,8 @@ and record had nothing to judge) in three hours. The run had `--record`,
 so its record check wrote the top's figures into `runs/signoff.csv`
 instead of comparing them; the file was committed from it, and the
 commits after `0ed9008` change the sign-off target, the pending list,
-records and documents only. The project's own checks pass on the routed
+records and documents, and tidy one flow script whose rebuilt final DEF is
+byte-identical (`056beaa`). The project's own checks pass on the routed
 netlists of that layout (flat timing, scan, MBIST, reset, threshold mix,
 floorplan, the top's clock tree and drop), and one fails: the hand-off
 check of the top's timing model at SS (see Open). The top draws 219.8 mW
@@ -153,7 +154,8 @@ placement with equivalence and floorplan checks, the four-state reset run and
 the top's early sign-off. It ends with a line `N passed, N failed`.
 CI passed in a fresh clone with an empty home and an empty environment at
 commit `3aac297` (5 passed, 0 failed, in 9 minutes); the commits after it
-change records and documents only.
+change records and documents, and tidy one layout script of the top,
+which CI does not run (`056beaa`, same final DEF).
 
 `make final-slice`, `make final-top` and the other targets in
 `flow/*/rules.mk` rebuild every result from the committed files into
