@@ -226,9 +226,9 @@ FLAT_BUILD         := $(CHECKS_BUILD)/flat-top
 FLAT_MODES         := func mbist shift capture tap
 FLAT_STAGE         ?= 6_final
 FLAT_TOP_NETLIST   ?= build/nemunas_wb/$(FLAT_STAGE).v
-FLAT_TOP_SPEF      ?= build/nemunas_wb/$(FLAT_STAGE).spef
+FLAT_TOP_SPEF      ?= build/nemunas_wb/$(FLAT_STAGE).rcx.spef
 FLAT_SLICE_NETLIST ?= build/wb_slice/6_final.v
-FLAT_SLICE_SPEF    ?= build/wb_slice/6_final.spef
+FLAT_SLICE_SPEF    ?= build/wb_slice/6_final.rcx.spef
 FLAT_CPUS          ?= 12-14
 
 .PHONY: flat-top $(addprefix flat-top-,$(FLAT_MODES))
@@ -245,7 +245,7 @@ flat-top-%: export FLAT_TOP_SPEF := $(FLAT_TOP_SPEF)
 flat-top-%: export FLAT_SLICE_NETLIST := $(FLAT_SLICE_NETLIST)
 flat-top-%: export FLAT_SLICE_SPEF := $(FLAT_SLICE_SPEF)
 
-$(addprefix flat-top-,$(FLAT_MODES)): flat-top-%:
+$(addprefix flat-top-,$(FLAT_MODES)): flat-top-%: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	$(call check_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF))
 	@mkdir -p $(FLAT_BUILD)
 	$(call pnr,flow/nemunas_wb/flat.tcl,$(FLAT_BUILD)/$*.log,3,$(FLAT_CPUS))

@@ -1,5 +1,37 @@
 # ----------------------------------------------------------------------------
-# rules.mk    own clock check of the routed top
+# rules.mk    extraction of the routed levels, own clock check and timing
+#             searches of the top
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Extraction by the kit's rules
+# ----------------------------------------------------------------------------
+# The layout stages time on the router's own extraction. On the routed top
+# that gave a median 9% more capacitance a net than the open extractor with
+# the kit's rules file and via resistances, and 25 to 35 ps more on the long
+# buffered paths to two scan outputs (runs/2026-12-21-extraction.rst). Every
+# view, hand-off file and timing check of a routed level therefore takes
+# 6_final.rcx.spef, written here by the open extractor from the routed DEF
+# with the kit's rules and the kit's via resistances.
+
+EXTRACT_CPUS ?= 12-14
+
+# $(call extract_rc,DEF,SPEF,MACRO_LEFS)
+define extract_rc
+@echo "extraction: $(1) -> $(2)"
+@env EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) MACRO_LEFS='$(3)' \
+  taskset -c $(EXTRACT_CPUS) openroad -exit -no_splash -threads 1 flow/timing/extract.tcl >$(2:.spef=.log) 2>&1 \
+  || { tail -20 $(2:.spef=.log); exit 1; }
+endef
+
+build/wb_slice/%.rcx.spef: build/wb_slice/%.def flow/timing/extract.tcl
+	$(call extract_rc,$<,$@,$(MACRO_LEF))
+
+build/nemunas_wb/%.rcx.spef: build/nemunas_wb/%.def flow/timing/extract.tcl $$(TOP_SLICE_LEF)
+	$(call extract_rc,$<,$@,$(MACRO_LEF) $(TOP_SLICE_LEF))
+
+# ----------------------------------------------------------------------------
+# Own clock check
 # ----------------------------------------------------------------------------
 # One timing session a mode and corner. Every session runs, and the target
 # fails if any of them misses or cannot run.
@@ -8,7 +40,7 @@ CLOCKS_STAGE   ?= 6_final
 CLOCKS_MODES   ?= func mbist shift capture tap
 CLOCKS_CORNERS ?= SS TT FF
 CLOCKS_DB      ?= build/nemunas_wb/$(CLOCKS_STAGE).odb
-CLOCKS_SPEF    ?= build/nemunas_wb/$(CLOCKS_STAGE).spef
+CLOCKS_SPEF    ?= build/nemunas_wb/$(CLOCKS_STAGE).rcx.spef
 CLOCKS_BUILD   ?= $(CHECKS_BUILD)/clocks-top/$(CLOCKS_STAGE)
 CLOCKS_CPUS    ?= 12-14
 
@@ -84,8 +116,8 @@ SEARCH_CPU    ?= 12
 
 port-search-top: export SEARCH_SDC := $(SEARCH_SDC)
 port-search-top: export SEARCH_SAMPLE := $(SEARCH_SAMPLE)
-port-search-top: export SEARCH_DEF := build/nemunas_wb/$(CLOCKS_STAGE).def
-port-search-top: export SEARCH_SPEF := $(CLOCKS_SPEF)
+port-search-top: export SEARCH_DEF := build/nemunas_wb/6_final.def
+port-search-top: export SEARCH_SPEF := build/nemunas_wb/6_final.rcx.spef
 port-search-top: export SEARCH_BLOCK_LEF := $(TOP_SLICE_LEF)
 port-search-top: export SEARCH_BLOCK_LIB_SS := $(call top_slice_lib,SS)
 

@@ -137,6 +137,12 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def scripts/stream_gds.py
 # ----------------------------------------------------------------------------
 # Each corner's timing model is written in a session of its own, from an SDC
 # without input drivers, on the final routed database and its extraction.
+# These views are an input of the top's layout and of its sign-off, and
+# they stay on the router's extraction (6_final.spef): written from the
+# kit-rule extraction (6_final.rcx.spef) they move some arcs by up to 25 ps,
+# and the top laid out against them missed flat timing by 0.6 ps
+# (runs/2026-12-21-extraction.rst). The flat timing of the top reads the
+# kit-rule extraction of both levels.
 
 SLICE_VIEWS := $(SLICE_BUILD)/views/$(SLICE).lef \
   $(foreach corner,ss tt ff,$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
