@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Collects the final views that chip integration takes under build/handoff:
 # GDS, LEF, Liberty by corner, netlist, parasitics (the kit's rules, as
-# sign-off extracts them) and the constraints of every mode.
+# sign-off extracts them) and one plain SDC a mode, which names no file.
 
 HANDOFF       := build/handoff
 HANDOFF_VIEWS := $(HANDOFF)/views
@@ -24,14 +24,15 @@ handoff_sums = cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha25
 # ----------------------------------------------------------------------------
 # The slice's flow writes its abstract and timing models for the top.
 
-handoff-slice: $$(SLICE_BUILD)/6_final.gds $$(SLICE_BUILD)/6_final.v $$(SLICE_BUILD)/6_final.rcx.spef $$(SLICE_VIEWS)
+handoff-slice: $$(SLICE_BUILD)/6_final.gds $$(SLICE_BUILD)/6_final.v $$(SLICE_BUILD)/6_final.rcx.spef $$(SLICE_VIEWS) \
+  $$(filter $$(HANDOFF_SDC)/wb_slice/%,$$(HANDOFF_SDC_FILES))
 	rm -rf $(HANDOFF)/$(SLICE)
 	mkdir -p $(HANDOFF)/$(SLICE)/sdc
 	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
 	cp $(SLICE_BUILD)/6_final.v $(HANDOFF)/$(SLICE)/$(SLICE).v
 	cp $(SLICE_BUILD)/6_final.rcx.spef $(HANDOFF)/$(SLICE)/$(SLICE).spef
 	cp $(filter %.lef %.lib,$(SLICE_VIEWS)) $(HANDOFF)/$(SLICE)/
-	cp $(SLICE_SDC_DIR)/*.sdc $(HANDOFF)/$(SLICE)/sdc/
+	cp $(HANDOFF_SDC)/$(SLICE)/sdc/*.sdc $(HANDOFF)/$(SLICE)/sdc/
 	$(call handoff_sums,$(HANDOFF)/$(SLICE))
 	@echo "hand-off: $(HANDOFF)/$(SLICE)"
 
@@ -83,15 +84,15 @@ $(HANDOFF_TOP_LEF): $$(TOP_BUILD)/6_final.odb $$(TOP_SLICE_LEF) flow/lib/abstrac
 # The extraction rules of the kit have one corner, so one SPEF serves SS, TT
 # and FF.
 
-handoff-top: $$(TOP_BUILD)/6_final.gds $$(TOP_BUILD)/6_final.v $$(TOP_BUILD)/6_final.rcx.spef $(HANDOFF_TOP_VIEWS)
+handoff-top: $$(TOP_BUILD)/6_final.gds $$(TOP_BUILD)/6_final.v $$(TOP_BUILD)/6_final.rcx.spef $(HANDOFF_TOP_VIEWS) \
+  $$(filter $$(HANDOFF_SDC)/nemunas_wb/%,$$(HANDOFF_SDC_FILES))
 	rm -rf $(HANDOFF)/$(TOP)
 	mkdir -p $(HANDOFF)/$(TOP)/sdc
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp $(TOP_BUILD)/6_final.rcx.spef $(HANDOFF)/$(TOP)/$(TOP).spef
 	cp $(HANDOFF_TOP_VIEWS) $(HANDOFF)/$(TOP)/
-	cp $(TOP_SDC_DIR)/*.sdc $(HANDOFF)/$(TOP)/sdc/
-	cp $(HANDOFF_TOP_SDC) $(HANDOFF)/$(TOP)/sdc/views.sdc
+	cp $(HANDOFF_SDC)/$(TOP)/sdc/*.sdc $(HANDOFF)/$(TOP)/sdc/
 	$(call handoff_sums,$(HANDOFF)/$(TOP))
 	@echo "hand-off: $(HANDOFF)/$(TOP)"
 
@@ -147,3 +148,138 @@ handoff-check-planted: $(HANDOFF_TOP_VIEWS) $$(TOP_BUILD)/6_final.def
 	head -20 $(HANDOFF_PLANTED)/timing_ss.log; [ $$status -eq 1 ] || failed="$$failed timing_ss"; \
 	if [ -n "$$failed" ]; then echo "handoff-check-planted: not found:$$failed"; exit 1; fi; \
 	echo "handoff-check-planted: every planted fault was found"
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+# The project's mode SDCs count the port budgets from a reference register
+# that the sign-off command's helper picks on the routed layout. The hand-off
+# folder takes plain files instead, one a mode and corner (MODE_CORNER.sdc):
+# the project's files inlined, and each budget's clock and reference pin
+# written out as the helper gave them on this layout at that corner, timed
+# in a session of its own as sign-off times it; the register nearest the
+# mean differs between corners. The check then times the routed block under
+# both SDCs at every corner and wants the same slack at every port.
+
+HANDOFF_SDC         := build/handoff_sdc
+HANDOFF_SDC_CORNERS := ss tt ff
+HANDOFF_SDC_MODES_nemunas_wb := func mbist shift capture tap
+HANDOFF_SDC_MODES_wb_slice := func mbist shift capture
+HANDOFF_SDC_HELPER  := /opt/signoff/sdc.tcl
+HANDOFF_SDC_LEVELS  := wb_slice nemunas_wb
+
+# Each level's routed database, extraction and views; the levels' rules
+# are read after this file, so these expand late
+HANDOFF_SDC_BUILD_nemunas_wb = $(TOP_BUILD)
+HANDOFF_SDC_BUILD_wb_slice   = $(SLICE_BUILD)
+HANDOFF_SDC_DEPS_nemunas_wb = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.rcx.spef $(TOP_SLICE_FILES) $(MACRO_VIEWS) $(TOP_SDC_FILES)
+HANDOFF_SDC_DEPS_wb_slice   = $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.rcx.spef $(MACRO_VIEWS) $(SLICE_SDC_FILES)
+
+$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_BLOCK    = $(TOP)
+$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_BUILD    = $(TOP_BUILD)
+$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_SDC      = $(TOP_FLOW_SDC)
+$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_SETTINGS = $(TOP_FLOW)/setup.tcl
+$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_DB       = $(TOP_BUILD)/6_final.odb
+$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_SPEF     = $(TOP_BUILD)/6_final.rcx.spef
+$(HANDOFF_SDC)/nemunas_wb/%: export MACRO_LEFS    = $(MACRO_LEF) $(TOP_SLICE_LEF)
+$(HANDOFF_SDC)/nemunas_wb/%: export MACRO_LIBS_SS = $(call macro_lib,SS) $(call top_slice_lib,SS)
+$(HANDOFF_SDC)/nemunas_wb/%: export MACRO_LIBS_TT = $(call macro_lib,TT) $(call top_slice_lib,TT)
+$(HANDOFF_SDC)/nemunas_wb/%: export MACRO_LIBS_FF = $(call macro_lib,FF) $(call top_slice_lib,FF)
+
+$(HANDOFF_SDC)/wb_slice/%: export FLOW_BLOCK    = $(SLICE)
+$(HANDOFF_SDC)/wb_slice/%: export FLOW_BUILD    = $(SLICE_BUILD)
+$(HANDOFF_SDC)/wb_slice/%: export FLOW_SDC      = $(SLICE_FLOW_SDC)
+$(HANDOFF_SDC)/wb_slice/%: export FLOW_SETTINGS = $(SLICE_FLOW)/setup.tcl
+$(HANDOFF_SDC)/wb_slice/%: export FLOW_DB       = $(SLICE_BUILD)/6_final.odb
+$(HANDOFF_SDC)/wb_slice/%: export FLOW_SPEF     = $(SLICE_BUILD)/6_final.rcx.spef
+
+$(HANDOFF_SDC)/%: export PORT_HELPER = $(HANDOFF_SDC_HELPER)
+
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# $(call handoff_sdc_runs,LEVEL,MODE,CORNER): the project's SDC timed and
+# its budgets resolved (MODE_CORNER.project.*), and the written SDC timed
+# (MODE_CORNER.handoff.tsv)
+define handoff_sdc_runs
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.tsv $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins: export PORT_SDC = constraints/$(1)/$(2).sdc
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.tsv $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins: export PORT_OUT = $(HANDOFF_SDC)/$(1)/$(2)_$(3).project
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.tsv $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins: export PORT_RESOLVE = 1
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.tsv $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins: export FLOW_CORNER = $(call handoff_upper,$(3))
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.tsv $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins &: \
+  $$$$(HANDOFF_SDC_DEPS_$(1)) flow/handoff/port_slack.tcl
+	@mkdir -p $$(@D)
+	$$(call pnr,flow/handoff/port_slack.tcl,$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.log,1,$$(HANDOFF_CPUS))
+
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: export PORT_SDC = $(HANDOFF_SDC)/$(1)/sdc/$(2)_$(3).sdc
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: export PORT_OUT = $(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: export FLOW_CORNER = $(call handoff_upper,$(3))
+$(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: $$$$(HANDOFF_SDC_DEPS_$(1)) flow/handoff/port_slack.tcl $(HANDOFF_SDC)/$(1)/sdc/$(2)_$(3).sdc
+	$$(call pnr,flow/handoff/port_slack.tcl,$(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.log,1,$$(HANDOFF_CPUS))
+endef
+
+$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_sdc_runs,$(level),$(mode),$(corner))))))
+
+# $(call handoff_sdc_write,LEVEL,MODE,CORNER): the hand-off SDC of a mode at
+# one corner, from that corner's answers
+define handoff_sdc_write
+$(HANDOFF_SDC)/$(1)/sdc/$(2)_$(3).sdc: $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins \
+  constraints/$(1)/$(2).sdc scripts/handoff_sdc.py $$$$(HANDOFF_SDC_DEPS_$(1))
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc.py write --sdc constraints/$(1)/$(2).sdc --mode $(2) --corner $(call handoff_upper,$(3)) \
+	  --helper $(HANDOFF_SDC_HELPER) --layout $$(HANDOFF_SDC_BUILD_$(1))/6_final.def \
+	  --pins $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins --out $$@
+endef
+
+$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_sdc_write,$(level),$(mode),$(corner))))))
+
+# Every level's SDCs and the slack tables that compare them
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC)/$(level)/sdc/$(mode)_$(corner).sdc)))
+HANDOFF_SDC_TABLES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(foreach kind,project handoff,$(HANDOFF_SDC)/$(level)/$(mode)_$(corner).$(kind).tsv))))
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-planted
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# The routed levels timed under the project's SDC and under the hand-off
+# SDC, every mode at every corner: each port's setup and hold slack must be
+# the same. Every comparison runs; the target fails if any of them failed.
+handoff-sdc-check: $(HANDOFF_SDC_TABLES)
+	@failed=""; \
+	$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	  python3 scripts/handoff_sdc.py compare --label $(level)/$(mode)/$(corner) \
+	    --project $(HANDOFF_SDC)/$(level)/$(mode)_$(corner).project.tsv \
+	    --handoff $(HANDOFF_SDC)/$(level)/$(mode)_$(corner).handoff.tsv || failed="$$failed $(level)/$(mode)/$(corner)";))) \
+	if [ -n "$$failed" ]; then echo "handoff-sdc-check: failed:$$failed"; exit 1; fi; \
+	echo "handoff-sdc-check: every port of every mode and corner has the same slack"
+
+# The check on a planted fault, which it must find: the return inputs'
+# budget of the top's func SDC raised from 450 to 460 ps, timed at SS
+HANDOFF_SDC_PLANTED := $(HANDOFF_SDC)/planted
+
+$(HANDOFF_SDC_PLANTED)/func_ss.sdc: $(HANDOFF_SDC)/nemunas_wb/sdc/func_ss.sdc
+	@mkdir -p $(@D)
+	sed 's/\[port_budget 450 /[port_budget 460 /' $< >$@
+	@! cmp -s $< $@ || { echo "handoff-sdc-check-planted: the fault was not planted"; exit 1; }
+
+$(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: export PORT_SDC = $(HANDOFF_SDC_PLANTED)/func_ss.sdc
+$(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: export PORT_OUT = $(HANDOFF_SDC_PLANTED)/func_ss.handoff
+$(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: export FLOW_CORNER = SS
+$(HANDOFF_SDC_PLANTED)/%: export FLOW_BLOCK    = $(TOP)
+$(HANDOFF_SDC_PLANTED)/%: export FLOW_BUILD    = $(TOP_BUILD)
+$(HANDOFF_SDC_PLANTED)/%: export FLOW_SDC      = $(TOP_FLOW_SDC)
+$(HANDOFF_SDC_PLANTED)/%: export FLOW_SETTINGS = $(TOP_FLOW)/setup.tcl
+$(HANDOFF_SDC_PLANTED)/%: export FLOW_DB       = $(TOP_BUILD)/6_final.odb
+$(HANDOFF_SDC_PLANTED)/%: export FLOW_SPEF     = $(TOP_BUILD)/6_final.rcx.spef
+$(HANDOFF_SDC_PLANTED)/%: export MACRO_LEFS    = $(MACRO_LEF) $(TOP_SLICE_LEF)
+$(HANDOFF_SDC_PLANTED)/%: export MACRO_LIBS_SS = $(call macro_lib,SS) $(call top_slice_lib,SS)
+$(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: $(HANDOFF_SDC_PLANTED)/func_ss.sdc $$(HANDOFF_SDC_DEPS_nemunas_wb) flow/handoff/port_slack.tcl
+	$(call pnr,flow/handoff/port_slack.tcl,$(HANDOFF_SDC_PLANTED)/func_ss.handoff.log,1,$(HANDOFF_CPUS))
+
+handoff-sdc-check-planted: $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv $(HANDOFF_SDC)/nemunas_wb/func_ss.project.tsv
+	@python3 scripts/handoff_sdc.py compare --label planted --project $(HANDOFF_SDC)/nemunas_wb/func_ss.project.tsv \
+	  --handoff $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "handoff-sdc-check-planted: not found (exit $$status)"; exit 1; fi; \
+	echo "handoff-sdc-check-planted: the planted fault was found"
