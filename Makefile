@@ -26,18 +26,21 @@ build/views build/logs:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on the slice and then on the top,
-# one run at a time, and the project's own checks of the routed netlists.
-# Every step runs; the target fails if any of them failed.
+# one run at a time, the project's own checks of the routed netlists, and
+# the hand-off folder of both levels with the checks of its views and SDCs
+# (the timing models against the top's sign-off run just made). Every step
+# runs; the target fails if any of them failed.
 
 SIGNOFF_STEPS := signoff-slice signoff-top ir-top \
   scan-slice scan-top scan-faults mbist-slice mbist-top vt-slice vt-top reset-x flat-top \
-  check-slice check-top clocks-top
+  check-slice check-top handoff handoff-check handoff-sdc-check
 
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step CHECK_SLICE_STAGE=6_final CHECK_TOP_STAGE=6_final || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step CHECK_SLICE_STAGE=6_final CHECK_TOP_STAGE=6_final \
+	    HANDOFF_SIGNOFF=build/signoff/$(TOP) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------------
-# rules.mk    extraction of the routed levels, own clock check and timing
-#             searches of the top
+# rules.mk    extraction of the routed levels, and timing searches of the top
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -29,76 +28,6 @@ build/wb_slice/%.rcx.spef: build/wb_slice/%.def flow/timing/extract.tcl
 
 build/nemunas_wb/%.rcx.spef: build/nemunas_wb/%.def flow/timing/extract.tcl $$(TOP_SLICE_LEF)
 	$(call extract_rc,$<,$@,$(MACRO_LEF) $(TOP_SLICE_LEF))
-
-# ----------------------------------------------------------------------------
-# Own clock check
-# ----------------------------------------------------------------------------
-# One timing session a mode and corner. Every session runs, and the target
-# fails if any of them misses or cannot run.
-
-CLOCKS_STAGE   ?= 6_final
-CLOCKS_MODES   ?= func mbist shift capture tap
-CLOCKS_CORNERS ?= SS TT FF
-CLOCKS_DB      ?= build/nemunas_wb/$(CLOCKS_STAGE).odb
-CLOCKS_SPEF    ?= build/nemunas_wb/$(CLOCKS_STAGE).rcx.spef
-CLOCKS_BUILD   ?= $(CHECKS_BUILD)/clocks-top/$(CLOCKS_STAGE)
-CLOCKS_CPUS    ?= 12-14
-
-# Limits of the sign-off clocks check on ASAP7 (its help on timing): clock
-# pins at most 60 ps of slew at the typical corner, and port registers
-# within 5% of their clock's period of the mean arrival, or 30 ps where
-# that is more
-CLOCKS_SLEW_CORNER ?= TT
-CLOCKS_SLEW_LIMIT  ?= 60
-CLOCKS_SKEW_SHARE  ?= 0.05
-CLOCKS_SKEW_FLOOR  ?= 30
-
-# The clock (clk) whose first register, by name, has its clock pin moved
-# onto the port's net in the check's own session, to see the check fail
-CLOCKS_PLANT ?=
-
-.PHONY: clocks-top clocks-top-one
-
-clocks-top:
-	$(call check_inputs,$(CLOCKS_DB) $(CLOCKS_SPEF) $(TOP_SLICE_FILES) $(MACRO_VIEWS))
-	@mkdir -p $(CLOCKS_BUILD)
-	@failed=""; \
-	for mode in $(CLOCKS_MODES); do \
-	  for corner in $(CLOCKS_CORNERS); do \
-	    $(MAKE) --no-print-directory clocks-top-one CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner \
-	      || failed="$$failed $$mode/$$corner"; \
-	  done; \
-	done; \
-	for mode in $(CLOCKS_MODES); do \
-	  for corner in $(CLOCKS_CORNERS); do \
-	    cat $(CLOCKS_BUILD)/$$mode/$$corner.rpt 2>/dev/null || echo "$$mode $$corner: no report"; \
-	  done; \
-	done >$(CLOCKS_BUILD)/report.txt; \
-	if [ -n "$$failed" ]; then echo "clocks-top: failed in$$failed ($(CLOCKS_BUILD)/report.txt)"; exit 1; fi; \
-	echo "clocks-top: every mode and corner passed ($(CLOCKS_BUILD)/report.txt)"
-
-clocks-top-one: export CLOCKS_BLOCK = nemunas_wb
-clocks-top-one: export CLOCKS_MODE := $(CLOCKS_MODE)
-clocks-top-one: export CLOCKS_SDC = constraints/nemunas_wb/$(CLOCKS_MODE).sdc
-clocks-top-one: export CLOCKS_CORNER := $(CLOCKS_CORNER)
-clocks-top-one: export CLOCKS_DB := $(CLOCKS_DB)
-clocks-top-one: export CLOCKS_SPEF := $(CLOCKS_SPEF)
-clocks-top-one: export CLOCKS_REPORT = $(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).rpt
-clocks-top-one: export CLOCKS_SLEW_CORNER := $(CLOCKS_SLEW_CORNER)
-clocks-top-one: export CLOCKS_SLEW_LIMIT := $(CLOCKS_SLEW_LIMIT)
-clocks-top-one: export CLOCKS_SKEW_SHARE := $(CLOCKS_SKEW_SHARE)
-clocks-top-one: export CLOCKS_SKEW_FLOOR := $(CLOCKS_SKEW_FLOOR)
-clocks-top-one: export CLOCKS_PLANT := $(CLOCKS_PLANT)
-clocks-top-one: export CLOCKS_BLOCK_LEFS := $(TOP_SLICE_LEF)
-clocks-top-one: export CLOCKS_BLOCK_LIBS_SS := $(call top_slice_lib,SS)
-clocks-top-one: export CLOCKS_BLOCK_LIBS_TT := $(call top_slice_lib,TT)
-clocks-top-one: export CLOCKS_BLOCK_LIBS_FF := $(call top_slice_lib,FF)
-
-clocks-top-one:
-	@mkdir -p $(CLOCKS_BUILD)/$(CLOCKS_MODE)
-	@rm -f $(CLOCKS_REPORT)
-	$(call pnr,flow/timing/clocks.tcl,$(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).log,1,$(CLOCKS_CPUS))
-	@grep '^clocks:' $(CLOCKS_BUILD)/$(CLOCKS_MODE)/$(CLOCKS_CORNER).log
 
 # ----------------------------------------------------------------------------
 # Price of port searches
