@@ -35,11 +35,16 @@ SIGNOFF_STEPS := signoff-slice signoff-top ir-top \
   scan-slice scan-top scan-faults mbist-slice mbist-top vt-slice vt-top reset-x flat-top \
   check-slice check-top handoff handoff-check handoff-sdc-check
 
+# The hand-off steps time both levels in some sixty single-threaded
+# sessions; they run after sign-off, so they take the whole machine
+SIGNOFF_HANDOFF_ARGS ?= -j10 HANDOFF_CPUS=0-14
+
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step CHECK_SLICE_STAGE=6_final CHECK_TOP_STAGE=6_final \
+	  case $$step in handoff*) args="$(SIGNOFF_HANDOFF_ARGS)";; *) args="";; esac; \
+	  $(MAKE) --no-print-directory $$step $$args CHECK_SLICE_STAGE=6_final CHECK_TOP_STAGE=6_final \
 	    HANDOFF_SIGNOFF=build/signoff/$(TOP) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -62,9 +62,15 @@ if {$resolve} {
 # SDC's port loads then need the parasitics read again.
 set ::clock_tree_built 1
 read_kit $corner
-read_db [env_value FLOW_DB]
+read_def [env_value FLOW_DEF]
 read_spef [env_value FLOW_SPEF]
-read_constraints $sdc
+# Read as sign-off reads it, outside the flow's read_constraints, whose
+# captured output would hide an error in the helper; a name that matches
+# nothing fails the session
+set failed [catch {read_sdc $sdc} message]
+if {$failed} {
+    error "port_slack: $sdc: $message"
+}
 read_spef [env_value FLOW_SPEF]
 
 if {$resolve} {

@@ -172,14 +172,16 @@ HANDOFF_SDC_LEVELS  := wb_slice nemunas_wb
 # are read after this file, so these expand late
 HANDOFF_SDC_BUILD_nemunas_wb = $(TOP_BUILD)
 HANDOFF_SDC_BUILD_wb_slice   = $(SLICE_BUILD)
-HANDOFF_SDC_DEPS_nemunas_wb = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.rcx.spef $(TOP_SLICE_FILES) $(MACRO_VIEWS) $(TOP_SDC_FILES)
-HANDOFF_SDC_DEPS_wb_slice   = $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.rcx.spef $(MACRO_VIEWS) $(SLICE_SDC_FILES)
+HANDOFF_SDC_DEPS_nemunas_wb = $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.rcx.spef $(TOP_SLICE_FILES) $(MACRO_VIEWS) $(TOP_SDC_FILES) \
+  $(HANDOFF_ICG_LIBS)
+HANDOFF_SDC_DEPS_wb_slice   = $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.rcx.spef $(MACRO_VIEWS) $(SLICE_SDC_FILES) \
+  $(HANDOFF_ICG_LIBS)
 
 $(HANDOFF_SDC)/nemunas_wb/%: export FLOW_BLOCK    = $(TOP)
 $(HANDOFF_SDC)/nemunas_wb/%: export FLOW_BUILD    = $(TOP_BUILD)
 $(HANDOFF_SDC)/nemunas_wb/%: export FLOW_SDC      = $(TOP_FLOW_SDC)
 $(HANDOFF_SDC)/nemunas_wb/%: export FLOW_SETTINGS = $(TOP_FLOW)/setup.tcl
-$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_DB       = $(TOP_BUILD)/6_final.odb
+$(HANDOFF_SDC)/nemunas_wb/%: export FLOW_DEF      = $(TOP_BUILD)/6_final.def
 $(HANDOFF_SDC)/nemunas_wb/%: export FLOW_SPEF     = $(TOP_BUILD)/6_final.rcx.spef
 $(HANDOFF_SDC)/nemunas_wb/%: export MACRO_LEFS    = $(MACRO_LEF) $(TOP_SLICE_LEF)
 $(HANDOFF_SDC)/nemunas_wb/%: export MACRO_LIBS_SS = $(call macro_lib,SS) $(call top_slice_lib,SS)
@@ -190,12 +192,41 @@ $(HANDOFF_SDC)/wb_slice/%: export FLOW_BLOCK    = $(SLICE)
 $(HANDOFF_SDC)/wb_slice/%: export FLOW_BUILD    = $(SLICE_BUILD)
 $(HANDOFF_SDC)/wb_slice/%: export FLOW_SDC      = $(SLICE_FLOW_SDC)
 $(HANDOFF_SDC)/wb_slice/%: export FLOW_SETTINGS = $(SLICE_FLOW)/setup.tcl
-$(HANDOFF_SDC)/wb_slice/%: export FLOW_DB       = $(SLICE_BUILD)/6_final.odb
+$(HANDOFF_SDC)/wb_slice/%: export FLOW_DEF      = $(SLICE_BUILD)/6_final.def
 $(HANDOFF_SDC)/wb_slice/%: export FLOW_SPEF     = $(SLICE_BUILD)/6_final.rcx.spef
 
 $(HANDOFF_SDC)/%: export PORT_HELPER = $(HANDOFF_SDC_HELPER)
 
+# The kit's clock gates pass the clock under a condition that the open
+# timer drops where the scan enable is held at 1, so that in shift no clock
+# reaches the registers behind them and the helper's mean moves. These
+# sessions read a run-time copy of the sequential libraries whose gates pass
+# it in every mode (scripts/icg_liberty.py).
+HANDOFF_ICG_DIR := build/views/icg
+handoff_kit_libs = $(foreach lib,$(call kit_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_ICG_DIR)/$(notdir $(lib)),$(lib)))
+HANDOFF_ICG_LIBS = $(filter $(HANDOFF_ICG_DIR)/%,$(foreach corner,SS TT FF,$(call handoff_kit_libs,$(corner))))
+
+$(HANDOFF_ICG_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/icg_liberty.py --in $< --out $@
+
+$(HANDOFF_SDC)/%: export KIT_LIBS_SS = $(call handoff_kit_libs,SS)
+$(HANDOFF_SDC)/%: export KIT_LIBS_TT = $(call handoff_kit_libs,TT)
+$(HANDOFF_SDC)/%: export KIT_LIBS_FF = $(call handoff_kit_libs,FF)
+
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# $(call handoff_timer,LOG): one session of flow/handoff/port_slack.tcl in
+# the open timer, which sign-off times with. The layout tool's timer picked
+# other reference registers than sign-off's helper does (their arrivals lie
+# within a few ps of each other), so the hand-off SDCs take the open timer's.
+define handoff_timer
+@echo "timing: flow/handoff/port_slack.tcl -> $(1)"
+@taskset -c $(HANDOFF_CPUS) openroad -exit -no_splash -threads 1 flow/handoff/port_slack.tcl >$(1) 2>&1 \
+  || { tail -20 $(1); exit 1; }
+@! grep -m5 -i 'not found\|^Error' $(1) || { echo "timing: $(1) names what the SDC matches nothing or ends in an error"; exit 1; }
+@grep -q '^port_slack: .* ports at ' $(1) || { echo "timing: $(1) has no port table"; exit 1; }
+endef
 
 # $(call handoff_sdc_runs,LEVEL,MODE,CORNER): the project's SDC timed and
 # its budgets resolved (MODE_CORNER.project.*), and the written SDC timed
@@ -208,13 +239,13 @@ $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.tsv $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.
 $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.tsv $(HANDOFF_SDC)/$(1)/$(2)_$(3).project.pins &: \
   $$$$(HANDOFF_SDC_DEPS_$(1)) flow/handoff/port_slack.tcl
 	@mkdir -p $$(@D)
-	$$(call pnr,flow/handoff/port_slack.tcl,$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.log,1,$$(HANDOFF_CPUS))
+	$$(call handoff_timer,$(HANDOFF_SDC)/$(1)/$(2)_$(3).project.log)
 
 $(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: export PORT_SDC = $(HANDOFF_SDC)/$(1)/sdc/$(2)_$(3).sdc
 $(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: export PORT_OUT = $(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff
 $(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: export FLOW_CORNER = $(call handoff_upper,$(3))
 $(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.tsv: $$$$(HANDOFF_SDC_DEPS_$(1)) flow/handoff/port_slack.tcl $(HANDOFF_SDC)/$(1)/sdc/$(2)_$(3).sdc
-	$$(call pnr,flow/handoff/port_slack.tcl,$(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.log,1,$$(HANDOFF_CPUS))
+	$$(call handoff_timer,$(HANDOFF_SDC)/$(1)/$(2)_$(3).handoff.log)
 endef
 
 $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
@@ -271,12 +302,12 @@ $(HANDOFF_SDC_PLANTED)/%: export FLOW_BLOCK    = $(TOP)
 $(HANDOFF_SDC_PLANTED)/%: export FLOW_BUILD    = $(TOP_BUILD)
 $(HANDOFF_SDC_PLANTED)/%: export FLOW_SDC      = $(TOP_FLOW_SDC)
 $(HANDOFF_SDC_PLANTED)/%: export FLOW_SETTINGS = $(TOP_FLOW)/setup.tcl
-$(HANDOFF_SDC_PLANTED)/%: export FLOW_DB       = $(TOP_BUILD)/6_final.odb
+$(HANDOFF_SDC_PLANTED)/%: export FLOW_DEF      = $(TOP_BUILD)/6_final.def
 $(HANDOFF_SDC_PLANTED)/%: export FLOW_SPEF     = $(TOP_BUILD)/6_final.rcx.spef
 $(HANDOFF_SDC_PLANTED)/%: export MACRO_LEFS    = $(MACRO_LEF) $(TOP_SLICE_LEF)
 $(HANDOFF_SDC_PLANTED)/%: export MACRO_LIBS_SS = $(call macro_lib,SS) $(call top_slice_lib,SS)
 $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: $(HANDOFF_SDC_PLANTED)/func_ss.sdc $$(HANDOFF_SDC_DEPS_nemunas_wb) flow/handoff/port_slack.tcl
-	$(call pnr,flow/handoff/port_slack.tcl,$(HANDOFF_SDC_PLANTED)/func_ss.handoff.log,1,$(HANDOFF_CPUS))
+	$(call handoff_timer,$(HANDOFF_SDC_PLANTED)/func_ss.handoff.log)
 
 handoff-sdc-check-planted: $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv $(HANDOFF_SDC)/nemunas_wb/func_ss.project.tsv
 	@python3 scripts/handoff_sdc.py compare --label planted --project $(HANDOFF_SDC)/nemunas_wb/func_ss.project.tsv \
