@@ -136,4 +136,48 @@ setup -0.0 ps at SS, hold +1.7 ps at FF, as with the router's.
 5 Results
 =========
 
-To be filled from the hand-off check of this layout.
+On the layout of ``0ed9008`` rebuilt at commit ``e18e91d`` (the same final
+DEF), with the top's timing models written from ``6_final.rcx.spef`` and
+sign-off's port slacks from its ``--only slack`` run on that layout
+(``signoff run signoff/nemunas_wb.toml --only slack --out
+build/signoff/handoff_slack``: slack 99 of 99 items, setup 0 ps, hold
++1.6 ps)::
+
+    make handoff-check HANDOFF_SIGNOFF=build/signoff/handoff_slack
+
+passes at SS, TT and FF (0 faults each; the abstract: 10,711 pins, 13,077
+shapes, 0 faults). The two ports that failed are now inside the others'
+spread; the widest ports left are ``scan_out[42]`` and ``scan_out[43]``:
+
+======  ==============================  ===================================
+Corner  Tolerance (registers' spread)   clk outputs, setup; hold
+======  ==============================  ===================================
+SS      26.7 ps                         -22.1 to -1.2 ps; -14.6 to +1.3 ps
+TT      28.6 ps                         -12.8 to -0.8 ps; -11.4 to +0.7 ps
+FF      29.2 ps                         -10.6 to -0.4 ps; -9.4 to +0.6 ps
+======  ==============================  ===================================
+
+The clk inputs now agree within 0.3 ps of their median at every corner.
+The mean reference arrival that the ports give is within 0.7 ps of
+sign-off's at every corner (SS 364.6 against 363.9 ps). ``make
+handoff-check-planted`` still finds both planted faults (the pin moved by
+one M3 track; ``hold_alu[0]`` +94.0 ps from the others at SS).
+
+6 The hand-off SDCs
+===================
+
+``make handoff`` now writes one plain SDC a mode and corner for each level
+(``sdc/MODE_CORNER.sdc``), with the reference pins that sign-off's helper
+picks; they name no file. Resolved in the layout tool's timer, the helper
+picked other registers than sign-off's own run in all eight of the top's
+mode and corner sessions compared; in the open timer, which sign-off times
+with, it picked the same in all fifteen once the kit's clock gates pass the
+clock with the scan enable held at 1 (in shift, the kit's gate models
+stopped it in the open timer at 3,276 of 5,653 registers, and the register
+that sign-off picks at SS stood 6.5 ps from the mean of the rest).
+``make handoff-sdc-check`` times both levels under the project's and the
+written SDCs at every mode and corner: 27 of 27 comparisons, 3,404 port
+slacks (slice) and 21,410 (top) in each, the largest difference 0.00 ps.
+Its planted fault (the return inputs' budget 450 raised to 460 ps in the
+top's func SDC at SS) is found on 1,644 port slacks. The writer itself was
+seen to refuse an SDC that still named a file (``ports.sdc`` in a comment).

@@ -218,8 +218,8 @@ handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # $(call handoff_timer,LOG): one session of flow/handoff/port_slack.tcl in
 # the open timer, which sign-off times with. The layout tool's timer picked
-# other reference registers than sign-off's helper does (their arrivals lie
-# within a few ps of each other), so the hand-off SDCs take the open timer's.
+# other reference registers than sign-off's helper does in sign-off's own
+# run, so the hand-off SDCs take the open timer's.
 define handoff_timer
 @echo "timing: flow/handoff/port_slack.tcl -> $(1)"
 @taskset -c $(HANDOFF_CPUS) openroad -exit -no_splash -threads 1 flow/handoff/port_slack.tcl >$(1) 2>&1 \
