@@ -17,21 +17,15 @@ each slice. The ports, registers and ordering rules are defined in
 *Nemunas-WB Interface*. This document gives the views that chip integration
 takes and what the SM around the block must provide.
 
-The block is not signed off as a whole. Release 1.2 is commit ``a2fb9e8``
-(*Nemunas-WB Release 1.2*), with the slice of releases 1.0 and 1.1 and a
-new top layout: the slice gives SIGNOFF PASS, and the top's layout meets setup
-and hold in every mode at SS, TT and FF (sign-off's slack check, 99 of 99
-items), passes sign-off's electrical, ir, routing, drc and lvs checks, and
-passes flat timing with the slices' netlists in every mode. The items that
+Release 1.3 (*Nemunas-WB Release 1.3*) is the layout of commit ``0ed9008``
+(top final DEF SHA-256 prefix ``14530abccba8b164``, slice ``f58e35cb23b71272``)
+with hand-off views that agree with sign-off. Its ``make signoff`` ran from
+a clean clone of commit ``6a5ea96`` with an empty build folder (*Run
+2026-12-21: release 1.3, whole sign-off*, the release run): both levels
+give SIGNOFF PASS, the top in one run of its whole configuration with the
+record compared, and the hand-off checks of section 2.3 pass. Every figure
+below comes from the release run unless it names another. The items that
 remain open are listed in section 8.
-
-The layout of commit ``0ed9008`` is newer than the release: the same
-ports, RTL, constraints and slice, with 70,113 cells in the top against
-73,882. Both levels give SIGNOFF PASS on it, the top in a run of its whole
-configuration, the four timing audits included (*Run 2026-12-21: top, the
-whole sign-off configuration tried again*, run B). Its hand-off views were
-written and checked in the same working copy; the top's timing model at
-SS misses the check on two scan outputs (section 8).
 
 2 Hand-off views
 ================
@@ -61,21 +55,42 @@ File                       Content
 ``nemunas_wb.v``           routed netlist without well taps, in which the
                            slices are instances of ``wb_slice``
 ``nemunas_wb.spef``        parasitics of the routed top, for every corner
-``sdc/``                   constraints of the modes func, mbist, shift,
-                           capture and tap, the files they source, and
-                           ``views.sdc``, from which the models were written
+``sdc/MODE_CORNER.sdc``    constraints of each mode (func, mbist, shift,
+                           capture, tap) at each corner (ss, tt, ff), one
+                           plain file each that names no other file
 =========================  ===================================================
 
-The kit has one set of extraction rules, so the flow extracts the routed
-wires once and the one SPEF serves SS, TT and FF. Sign-off likewise extracts
-one set for ASAP7. The mode SDCs are read from the repository's root and
-source sign-off's helper ``/opt/signoff/sdc.tcl`` for their port budgets.
+The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
+It is written by the open extractor from the routed DEF with the kit's
+rules file and the kit's via resistances, as sign-off extracts: on the
+release's top it equals sign-off's own SPEF but for its date line
+(*Run 2026-12-21: extraction of the routed top against sign-off's*). The
+layout tool's own extraction, on which the layout stages time, gave a
+median 9% more capacitance and is not handed off.
+
+The SDCs give the port budgets against the clock arrival at one reference
+register of the block, written out as ``-reference_pin``: the register
+nearest the mean arrival of its clock on this layout, which differs from
+corner to corner, hence one file a corner. They are Tcl SDC (variables, one
+procedure, ``{*}`` expansion) and set every clock propagated. To time the
+block, read in the timer of choice (OpenSTA or OpenROAD, or any Tcl SDC
+reader) the netlist ``nemunas_wb.v`` with the slices' models or netlists,
+the Liberty of one corner, ``nemunas_wb.spef``, and then
+``sdc/MODE_CORNER.sdc`` of that corner. To time the chip against the block,
+read its ``nemunas_wb_CORNER.lib`` and place the chip's own constraints;
+the block's SDCs then say what budgets the block was closed to. In the
+open timer, the kit's clock-gate cells stop the clock where the scan
+enable is held at 1 (shift), because their clock arc carries a condition;
+time shift with that condition dropped from the gates' ``GCLK`` arcs, as
+sign-off does (the project's run-time copy: ``scripts/icg_liberty.py``).
+The slice's folder has its own SDCs in the same form (modes func, mbist,
+shift, capture).
 
 2.2 Timing models
 -----------------
 
 Each model is written in a session of its own from the routed database and
-its SPEF, in func mode (``test_mode`` 0, ``scan_en`` 0, MBIST idle), with the
+the SPEF above, in func mode (``test_mode`` 0, ``scan_en`` 0, MBIST idle), with the
 slices read as their own models. One corner a session keeps the fast model
 from taking the slow clock-to-output. The views' SDC holds off the
 ``BUFx4_ASAP7_75t_L`` drivers that the mode SDCs put on every input, the
@@ -106,32 +121,32 @@ spread of the registers' clock arrivals that sign-off lists for that clock
 and corner, and the mean of late and early must meet sign-off's own figure
 within the same tolerance.
 
-The tolerance has two reasons. Sign-off counts every budget from one
+The tolerance has one reason. Sign-off counts every budget from one
 reference register and credits the clock tree that it shares with the
 port's own register, while the model counts from the clock pin to each
-port's register, and the difference lies within the registers' spread. The
-flow's extraction also differs from sign-off's: with sign-off's own SPEF, a
-model at FF met sign-off within 1 ps on every input, against 9.3 ps with the
-flow's SPEF. The long ``scan_out`` and ``hold_alu`` nets to the east edge
-differ most.
+port's register, and the difference lies within the registers' spread.
+The models are written from the same extraction as sign-off's; written
+from the layout tool's own, the SS model put two long scan outputs 27 to
+29 ps from the others and failed (*Run 2026-12-21: extraction of the routed
+top against sign-off's*).
 
-The results are listed below, from ``make handoff-check
-HANDOFF_SIGNOFF=build/signoff/nemunas_wb`` in release 1.2's clone of
-commit ``a2fb9e8``, against the slack reports of that run's sign-off of the
-top (*Run 2026-12-21: release 1.2, whole sign-off*). It passed: the abstract
-with 0 faults, and the models at SS, TT and FF with 0 faults. The worst
-column gives the largest difference of any port from the others.
+The results are listed below, from ``make handoff-check`` in the release
+run, against the slack reports of that run's sign-off of the top. It
+passed: the abstract with 0 faults, and the models at SS, TT and FF with 0
+faults. The worst column gives the largest difference of any port from the
+others; the inputs of ``clk`` lie within 1.0 ps of their median at every
+corner, and the outputs take the spread.
 
 =========  =========  ==========================  =========  =========  ========
 Corner     Clock      Reference register, late    Sign-off   Worst      Spread
                       and early (ps)              mean (ps)  port (ps)  (ps)
 =========  =========  ==========================  =========  =========  ========
-SS         clk        384.1, 330.2                363.8      +21.8      26.4
-TT         clk        292.8, 253.0                279.0      +17.0      30.1
-FF         clk        241.8, 209.3                230.9      +12.7      30.3
-SS         tck        169.5, 149.8                168.8      +22.7      78.6
-TT         tck        120.2, 108.9                121.4      +17.3      59.0
-FF         tck        92.5, 84.8                  94.3       +14.3      47.0
+SS         clk        392.0, 337.3                363.9      -22.1      26.7
+TT         clk        300.5, 258.5                279.1      -12.8      28.6
+FF         clk        247.7, 215.0                231.0      -10.6      29.2
+SS         tck        169.9, 143.1                169.7      +21.8      79.4
+TT         tck        120.4, 103.7                122.0      +16.7      59.5
+FF         tck        92.7, 80.6                  94.8       +13.8      47.3
 =========  =========  ==========================  =========  =========  ========
 
 The abstract check passed on 10,711 pins with 13,077 shapes and on every
@@ -146,13 +161,23 @@ each, and passes only when both fail::
      first M3 (88.488 203.180 88.506 203.580); 1 LEF shapes not in the DEF,
      first M3 (88.524 203.180 88.542 203.580)
    check_views: FAIL abstract nemunas_wb.lef: 1 faults
-   check_views: timing nemunas_wb_ss.lib: clk hold output hold_alu[0]: +87.0 ps
-     from the others (sign-off slack 323.5 ps, tolerance 45.1 ps)
+   check_views: timing nemunas_wb_ss.lib: clk hold output hold_alu[0]: +94.0 ps
+     from the others (sign-off slack 295.8 ps, tolerance 26.7 ps)
    check_views: FAIL timing nemunas_wb_ss.lib: 1 faults
 
 The check does not see a shift that moves every arc of one clock by less
 than the spread, and it times func mode only, whose constraints the models
 take.
+
+``make handoff-sdc-check`` times both levels under the project's SDCs and
+under the hand-off SDCs, every mode at SS, TT and FF in sessions of their
+own, and wants the same setup and hold slack at every port. In the release
+run it passed 27 of 27 comparisons, the largest difference 0.00 ps; the
+reference registers it wrote are those of sign-off's own run in all
+fifteen of the top's mode and corner sessions (compared on the same layout,
+*Run 2026-12-21: extraction of the routed top against sign-off's*, section
+6). ``make handoff-sdc-check-planted`` raises one budget by 10 ps in a copy
+and sees the check fail.
 
 3 Physical
 ==========
@@ -204,17 +229,16 @@ Feed points                 three on each of those straps under the pad,
                             6 um apart
 ==========================  ===================================================
 
-With these bumps, sign-off's static drop of the top is 1.49% on VDD and
-1.32% on VSS, against a budget of 1.8% in the top, both at the top's own
+With these bumps, sign-off's static drop of the top is 1.46% on VDD and
+1.275% on VSS, against a budget of 1.8% in the top, both at the top's own
 cells in the west head (the clock root and a logic cell), and the slice's
-own is 0.30% and 0.41% against 0.6%. The slice's abstract gives each of its
-M6 supply straps as pieces of up to 10 um, cut midway between the top's M7
-straps, since sign-off's analysis takes a block's current at the centre of
-each supply shape; with one shape a strap it read 2.49% and 2.43% at the
-slices' centres on release 1.0's layout. The
-project's own solver, with each slice's current spread over its pins
-(``make ir-top``), reads 1.53% and 1.41%. All these figures are estimates,
-since each macro counts as 1.2 mW. The grid is derived in *Nemunas-WB
+own is 0.30% and 0.41% against 0.6% (release run). The slice's abstract
+gives each of its M6 supply straps as pieces of up to 10 um, cut midway
+between the top's M7 straps, since sign-off's analysis takes a block's
+current at the centre of each supply shape. The project's own solver, with
+each slice's current spread over its pins (``make ir-top``), reads 1.44%
+and 1.37%. All these figures are estimates, since each macro counts as
+1.2 mW. The grid is derived in *Nemunas-WB
 Load-Return Writeback Stage*, section 10.
 
 4 Clocks
@@ -228,18 +252,18 @@ input transition (the models' ``min_clock_tree_path`` and
 =======  ==========================================  ===========  ===========  ===========
 Clock    Requirement                                 SS (ps)      TT (ps)      FF (ps)
 =======  ==========================================  ===========  ===========  ===========
-``clk``  1.0 GHz in mission, MBIST and capture,      302 to 375   236 to 290   196 to 243
+``clk``  1.0 GHz in mission, MBIST and capture,      311 to 383   240 to 299   199 to 252
          100 MHz in scan shift
-``tck``  at most 50 MHz, asynchronous to ``clk``,    118 to 176   84 to 126    65 to 99
+``tck``  at most 50 MHz, asynchronous to ``clk``,    117 to 174   84 to 125    65 to 98
          may stop
 =======  ==========================================  ===========  ===========  ===========
 
 These are the rising edges of the release's models (``make handoff`` in the
-release run's clone of commit ``a2fb9e8``); ``tdo``'s falling-edge register
-is reached in 62 to 101 ps at SS.
+release run); ``tdo``'s falling-edge register is reached in 61 to 101 ps at
+SS.
 
 The port budgets of the block count from the mean clock arrival at its own
-registers, which sign-off puts at 363.8 ps at SS, 279.0 ps at TT and 230.9 ps
+registers, which sign-off puts at 363.9 ps at SS, 279.1 ps at TT and 231.0 ps
 at FF behind the ``clk`` pin (the release run's sign-off of the top). The
 chip's clock tree must therefore reach the ``clk`` pin that much ahead of the
 registers that talk to the block for the budgets of *Nemunas-WB Load-Return
@@ -248,9 +272,11 @@ clock pins early by their own insertion delay. After clock tree synthesis
 the tree of ``clk`` had 5,662 sinks, 333 buffers of which 274 drive
 registers, with 227.8 to 406.0 ps to its sinks and a largest slew of
 58.8 ps at a register, on estimated wires (``build/nemunas_wb/6_1_cts.log``
-of the release run). On the routed layout the top's clock check reads a
-largest clock-pin slew of 49.3 ps at TT, and every port register within
-14.4 ps of the mean at SS in func mode (``make clocks-top``, release run).
+of the release run). On the routed layout sign-off's clocks check passes in the
+top's whole configuration (34 of 34 items in the release run): a largest
+clock-pin slew of 46.0 ps at TT (limit 60 ps), and every port register of
+``clk`` within 10.6 ps of the mean at SS in func mode (limit 50 ps; 139.1 ps
+in shift, against 500 ps).
 
 ``tdo`` changes on the falling edge of ``tck``. While ``test_mode`` is high,
 a clock mux inside the block clocks the ``tck`` domain from ``clk``.
@@ -337,39 +363,36 @@ estimate.
 ==========================  ===========================================  ==========================================
 Limit                       Figure                                       Run
 ==========================  ===========================================  ==========================================
-Static drop (estimate)      sign-off reads VDD 1.49%, VSS 1.32% against  release run of commit ``a2fb9e8``
-                            1.8%, with the slice's supply shapes in      (*Run 2026-12-21: release 1.2, whole
-                            pieces; the figures rest on 1.2 mW a macro   sign-off*)
-Sign-off audits             clocks, sdc, constrained and exceptions      *Run 2026-12-21: top, the whole
-                            pass in a run of the whole configuration     sign-off configuration tried
-                            on release 1.2's layout (3 h 25 min);        again* (run A, commit ``f6ab12e``)
-                            ``make signoff`` now runs the top whole
-Setup margin                the flow reads 0 ps of setup slack in func   release run of commit ``a2fb9e8``
+Static drop (estimate)      sign-off reads VDD 1.46%, VSS 1.275%         release run (commit ``6a5ea96``)
+                            against 1.8%, with the slice's supply
+                            shapes in pieces; the figures rest on
+                            1.2 mW a macro
+Setup margin                the flow reads 0 ps of setup slack in func   release run
                             at SS; sign-off's slack check passes with
                             0 ps
-Size                        73,882 cells in the top of release 1.2,      *Run 2026-12-21: top, setup repair
-                            most of them repeaters in the spine, and     for the routed wires, late taps*;
-                            8,710 hold cells on the return-stream        *Run 2026-12-21: top, hold delay at
-                            inputs; the layout of commit ``0ed9008``     the input forks, repair on the
-                            holds 70,113, with 5,154 hold cells          routes*
-Timing models of commit     at SS, ``scan_out[84]`` and                  ``make handoff-check`` in a clean
-``0ed9008``                 ``scan_out[79]`` differ from sign-off by     working copy of commit ``0ed9008``
-                            27.0 to 29.2 ps more than the other ports,   (*Run 2026-12-21: top, hold delay
-                            beyond the check's 26.7 ps; sign-off gives   at the input forks, repair on the
-                            them 140.6 to 446.4 ps of slack; TT and FF   routes*, section 5)
-                            pass; a model from sign-off's own SS
-                            extraction passes, so the flow's extraction
-                            of those nets is the cause
-TAP inputs in the models    setup of ``tms`` and ``tdi`` 13 ps (FF) to   ``make handoff-check`` at commit
-                            21 ps (SS) more pessimistic than sign-off,   ``42e0122``
-                            against 14.4 ns of slack
+Size                        70,113 cells in the top, most of them        *Run 2026-12-21: top, hold delay at
+                            repeaters in the spine, with 5,154 hold      the input forks, repair on the
+                            cells on the return-stream inputs            routes*; release run
+Slice timing views          the slice's models, which the top's layout   *Run 2026-12-21: extraction of the
+                            and its sign-off read, come from the layout  routed top against sign-off's*,
+                            tool's extraction; from the kit-rule         section 4
+                            extraction some arcs move by up to 25 ps
+                            (``bank_data`` clock-to-output +21.7 ps at
+                            SS); flat timing of the top on the
+                            kit-rule extraction of both levels passes
+                            (setup -0.0 ps at SS, hold +1.7 ps at FF)
+TAP ports in the models     ``tdo`` lies 13.8 ps (FF) to 21.8 ps (SS)    ``make handoff-check``, release run
+                            from ``tms`` and ``tdi`` in the check,
+                            within its 47 to 79 ps; the mean reference
+                            arrival that the TAP ports give is 8 to
+                            13 ps below sign-off's
 Outline                     the M9 straps and the abstract's             routed DEF and abstract of commit
                             obstructions reach 9 nm beyond the north     ``759c96b``; the grid's scripts have
                             and south edges                              not changed since
-Macros                      no layout, so they are in neither DRC nor    release run of commit ``a2fb9e8``
+Macros                      no layout, so they are in neither DRC nor    release run
                             LVS, and timing through them is an
                             estimate
-Antennas                    not judged, since the kit's LEF has no       release run of commit ``a2fb9e8``
+Antennas                    not judged, since the kit's LEF has no       release run
                             antenna rules, and the abstract carries no
                             antenna values
 ==========================  ===========================================  ==========================================

@@ -107,11 +107,9 @@ flag, which a new start clears.
 ------------
 
 The run was measured at the slices' ports in the simulation of the routed
-netlists with the block idle, in run ``clean`` of ``make mbist-top`` at commit
-``8fc72ba`` (*Run 2026-12-20: scan and MBIST checks of the routed netlists*).
-The figures are listed below. The release runs of commits ``e5e7943`` and
-``a2fb9e8`` read the same 644 cycles from ``mbist_start`` to ``mbist_done``
-in all 14 runs of ``make mbist-top``.
+netlists with the block idle, in run ``clean`` of ``make mbist-top`` in the
+release run of release 1.3 (a clean clone of commit ``6a5ea96``). The
+figures are listed below.
 
 ===========================================================  ============
 Interval                                                     Core cycles

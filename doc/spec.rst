@@ -660,41 +660,39 @@ Each slice draws its own 19.5 mW (27.8 mA a rail) through the top's M9, M8
 and M7 straps into its eleven M6 pins a net, 156 mW for the eight. Inside
 the slice the current is drawn along those pins, and the top's M7 straps
 cross each of them every 10 um, so it leaves the top's grid over about 140
-vias a rail in each slice, some 0.2 mA each. Solved that way, with the
-workload's powers and the bumps' feed points, the drop at the slices' pins
-is 0.85% (VDD) and 0.83% (VSS), and the worst pins of the die stay the top's
-own in the west head, 1.53% and 1.67% (``make ir-top`` on release 1.1's
-layout; 1.53% and 1.41% on release 1.2's).
+vias a rail in each slice, some 0.2 mA each.
 
 The solver that sign-off runs takes a hardened block's current at the
 centre of each of its supply shapes. With one shape a strap, each slice's
-current entered at eleven nodes a net on its centre line, 2.53 mA a node,
-and the M6 piece beside such a node alone dropped 8.0 mV: sign-off read
-2.49% and 2.43% at the slices' centres. The slice's abstract therefore
-gives each M6 supply strap as pieces of up to 10 um, cut midway between
-the top's M7 straps, the same metal; with it sign-off reads 1.50% on VDD
-and 1.52% on VSS, at the top's own cells in the west head (*Run
-2026-12-21: release 1.1, whole sign-off*). On release 1.2's layout, whose
-top draws 219.8 mW on the workload against 240.4 mW, it reads 1.49% and
-1.32%, again at the top's own cells in the west head (*Run 2026-12-21:
-release 1.2, whole sign-off*). On the layout of commit ``0ed9008``
-(219.8 mW) it reads 1.46% and 1.27% (*Run 2026-12-21: top, the whole
-sign-off configuration tried again*, run B), and ``make ir-top`` 1.44%
-and 1.37%.
+current would enter at eleven nodes a net on its centre line, 2.53 mA a
+node, and the M6 piece beside such a node would carry the drop. The
+slice's abstract therefore gives each M6 supply strap as pieces of up to
+10 um, cut midway between the top's M7 straps, the same metal.
 
-With the slice's own drop added (0.30% and 0.41%) and both scaled to 1.25
-times the workload's power, the requirement's figure is 2.24% on VDD and
-2.16% on VSS on sign-off's figures of release 1.2 (2.25% and 2.41% on
-release 1.1's; 2.20% and 2.10% on the layout of commit ``0ed9008``),
-against 3%.
+The figures of release 1.3 are listed below, from its release run (a clean
+clone of commit ``6a5ea96``, *Run 2026-12-21: release 1.3, whole
+sign-off*), with the top drawing 219.8 mW on the workload. The project's
+own solver spreads each slice's current over its pins (``make ir-top``).
+The requirement's figure adds the slice's own drop to the top's and
+scales both to 1.25 times the workload's power.
+
+===========================================  ==========  ==========  =======
+Figure                                       VDD         VSS         Limit
+===========================================  ==========  ==========  =======
+Slice, sign-off                              0.30%       0.41%       0.6%
+Top, sign-off (top's own cells, west head)   1.46%       1.275%       1.8%
+Top, ``make ir-top``                         1.44%       1.37%       1.8%
+Requirement, (slice + top) x 1.25            2.20%       2.10%       3%
+===========================================  ==========  ==========  =======
 
 11 Sizes and RTL freeze
 =======================
 
 The RTL was frozen at commit ``e2d6f13``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-outlines at freeze, and the cell counts that the layouts reached, are listed
-below. Utilization counts cells, taps and macros (or slices) over the core.
+outlines at freeze, and the cell counts of release 1.3 (its release run, a
+clean clone of commit ``6a5ea96``), are listed below. Utilization counts
+cells, taps and macros (or slices) over the core.
 
 ==================  =====================  =====================  =============  ==========
 Level               Die (um)               Core (um)              Utilization    Cells
@@ -712,24 +710,21 @@ The outlines at freeze are locked limits of the sign-off (7,345 um2 and
 The plan's 22,000 cells a slice and 28,000 for the top are not what the
 design needs. The slice needs 16,549. The top needs 70,113, for the reasons
 below, so the design holds 202,505 cells, against about 194,000 planned
-(``make vt-top`` on the layout of commit ``0ed9008``).
+(``make vt-top`` in the release run). The counts by kind come from the
+cells' names in the release run's final DEF of the top.
 
 - The spine's buses run 300 to 500 um from the west head to the far slices'
   drop muxes, and their repeaters number 36,182 setup repair buffers and
   3,823 design repair buffers, where the plan took about 7,000. Their global
   routes take about 1.5 times the wire that the placement's estimates give
-  them. Setup repair ahead of routing now sizes the repeaters for that
-  wire (1.3 times the resistance, 1.45 times the capacitance); repeaters
-  sized for the plain estimate had missed by up to 366 ps on the first
-  global routes and took 46,879 and 7,635 buffers (*Run 2026-12-21: top,
-  setup repair for the routed wires, late taps*; *Run 2026-12-20: top,
-  timing correlation*).
+  them, so setup repair ahead of routing sizes the repeaters for that
+  wire (1.3 times the resistance, 1.45 times the capacitance; *Run
+  2026-12-21: top, setup repair for the routed wires, late taps*).
 - The west head's inputs hold against the mean clock arrival under 5%
   derates on about 450 ps of tree, and take 5,154 hold cells: 2,381 delay
   cells on the forks of the 1,641 return-stream inputs, each serving both
   skid entries behind its port, and 2,773 hold buffers for what single
-  ends still miss, against 8,710 hold buffers when every skid entry was
-  padded alone (*Run 2026-12-21: top, hold delay at the input forks,
+  ends still miss (*Run 2026-12-21: top, hold delay at the input forks,
   repair on the routes*). The flow's timer gives a port's budget no credit
   for the tree that the reference register and the capturing register
   share, so a later common point in the tree would not cut them; a

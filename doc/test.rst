@@ -15,9 +15,10 @@ head of the top and a lockup latch, and then runs through chain k of slice b
 to ``scan_out[16b+k]``. Chains 128 to 135 hold the remaining top flip-flops,
 and chain 135 starts with the TAP's own segment, which the RTL scans through a
 multiplexer ahead of D, so that a flip-flop of the core tree drives
-``scan_out[135]``. The routed netlists give 38,668 scan bits in chains of 283
-to 291 bits on the layout of release 1.2, commit ``a2fb9e8``, as on that of
-release 1.0 (``doc/scan_chains.txt``).
+``scan_out[135]``. The routed netlists of release 1.3 give 38,668 scan bits
+in chains of 283 to 291 bits (``doc/scan_chains.txt``), and ``make scan-top``
+in its release run, a clean clone of commit ``6a5ea96``, shifted all 136
+chains.
 
 The facts below come from the RTL, the shift and capture constraints of the
 top, and a trace of the routed netlists (``build/nemunas_wb/6_final.v`` with

@@ -157,7 +157,7 @@ TT      28.6 ps                         -12.8 to -0.8 ps; -11.4 to +0.7 ps
 FF      29.2 ps                         -10.6 to -0.4 ps; -9.4 to +0.6 ps
 ======  ==============================  ===================================
 
-The clk inputs now agree within 0.3 ps of their median at every corner.
+The clk inputs now agree within 1.0 ps of their median at every corner.
 The mean reference arrival that the ports give is within 0.7 ps of
 sign-off's at every corner (SS 364.6 against 363.9 ps). ``make
 handoff-check-planted`` still finds both planted faults (the pin moved by

@@ -89,3 +89,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-21-top-hold-forks,0ed9008,top,final,-0.0,0.0,1.8,,0,,70113,T S and forks (the flow): 2381 fork cells and 2773 hold cells against 8710; 36182 setup buffers; global routes end at -22.9 ps (total -44.0); final DEF 14530abccba8b164
 2026-12-21-top-audit-retry,f6ab12e,top,signoff,0.0,,1.9,,0,7504.4,73882,run A: the whole configuration in 3 h 25 min; clocks sdc constrained exceptions routing levels goals pass; SIGNOFF FAIL on record alone (4 figures never recorded)
 2026-12-21-top-audit-retry,0ed9008,top,signoff,0.0,,1.6,,0,7380.4,70113,run B: the whole configuration with --record in 3 h: SIGNOFF PASS 29 checks; ir 1.46% VDD 1.27% VSS; 219.8 mW; slice SIGNOFF PASS in the same copy
+2026-12-21-extraction,15a7664,top,final,-0.0,0.0,1.7,,0,,70113,layout of 0ed9008 (DEF 14530abccba8b164): the router's extraction gives a median 9% more capacitance than sign-off's (M2 +14%); models from the kit-rule extraction pass the hand-off check at SS TT FF; flat timing on it -0.0/+1.7 ps
+2026-12-21-extraction,working copy,top,final,-0.0,0.0,3.1,,0,,68291,trial: the slice's views from the kit-rule extraction and the top laid out against them; flat timing misses (setup -0.4 ps SS, hold -0.6 ps FF)
+2026-12-21-release-1.3,6a5ea96,slice,signoff,42.6,,3.7,,0,2476.6,16549,release run from a clean clone: SIGNOFF PASS 29 checks; record 16 of 16 compared
+2026-12-21-release-1.3,6a5ea96,top,signoff,0.0,,1.6,,0,7380.4,70113,release run from a clean clone in 2 h 40 min: SIGNOFF PASS 30 checks; record 17 of 17 compared; ir 1.46% VDD 1.275% VSS; 219.8 mW; handoff-check and handoff-sdc-check pass
