@@ -10,10 +10,12 @@ Nemunas-WB Design Review
 ==========
 
 The plan was reviewed twice against the requirements by reading it through
-concrete cases. Each finding that held is listed below with its failing case,
-its severity, the fix taken into the specification, and the test or run that
-covers it. Bench runs are named by their plusargs (see *Nemunas-WB Test
-Plan*); runs of the flow are named by their record under ``runs/``.
+concrete cases, and release 1.5's change of function was read in the same
+way before it was built. Each finding that held is listed below with its
+failing case, its severity, the fix taken into the specification, and the
+test or run that covers it. Bench runs are named by their plusargs (see
+*Nemunas-WB Test Plan*); runs of the flow are named by their record under
+``runs/``.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -162,4 +164,65 @@ Plan*); runs of the flow are named by their record under ``runs/``.
      - slice sign-off timing at SS with the scaled view
        (``runs/2026-12-20-slice-signoff.rst``)
 
-Findings 1 to 13 come from the first review and 14 to 18 from the second.
+   * - 19
+     - An aging limit of 0 is consumed at edge P while heads are aged. An
+       off test on the stored limit still reads the old limit at P, and
+       every waiting head is then flagged aged, since any age is at least 0,
+       so in the cycle after P the oldest head wins where fill should.
+     - medium
+     - The aged flags and the stored limit both take the limit that the edge
+       loads, decoded once, and a limit of 0 clears every aged flag at P
+       (spec 3, 5.1).
+     - bench run ``aging_off`` (limit 0 written while heads are aged under
+       limit 1, and the cycle after P checked)
+   * - 20
+     - The bench keeps release 1.4's reading. The scoreboard turns a limit of
+       0 into 1, and the arbitration check counts a head as aged when its age
+       is at least the limit, so at 0 it expects every waiting head to be
+       aged. The ``aging`` run writes 0 on bank 1 and would fail on the new
+       RTL.
+     - medium
+     - The model keeps the written limit and holds the aging rule (aged only
+       under a limit from 1 to 15), and the arbitration check and its count
+       of aged wins use that rule.
+     - bench runs ``aging`` (bank 1 at limit 0) and ``aging_off``
+   * - 21
+     - A packet that writes the limit sits at the fill head in the cycle in
+       which scratchpad and hit heads meet at one slice. The documents do not
+       say which limit picks the launch of that cycle.
+     - low
+     - The launch at edge P is picked under the old limit, and the new limit
+       decides from the launch at P+1 on (interface 5).
+     - bench run ``aging_off`` (every packet at the fill head beside waiting
+       heads of the same slice)
+   * - 22
+     - A core reset in mid-traffic with aging off loads the reset limit 8, so
+       aging is on again after every ``rst_n``. A packet of 0 accepted at E
+       to E+4 is lost with the reset.
+     - medium
+     - The reset limit stays 8. A scheduler that keeps aging off must send
+       the packet again after each core reset (interface 6).
+     - bench run ``aging_off`` (core reset at limit 0, aged heads winning
+       again after R)
+   * - 23
+     - A written 0 must read back as 0 wherever the design shows it, but no
+       port or TAP register holds the limit. A 0 stored as 1, as in release
+       1.4, would show only in arbitration.
+     - low
+     - None in the RTL. The bench counts the decisions under limit 0 that a
+       limit of 1 would make otherwise, and the run fails if it finds none
+       (spec 3).
+     - bench run ``aging_off``, which fails on release 1.4's RTL
+   * - 24
+     - The first DR scan after ``trst_n`` rises captures IDCODE without an
+       instruction scan, and a tester reads it first. The MBIST document
+       still gives 0x04E57001 for that read, and the bench compared the
+       value only as a whole.
+     - low
+     - The documents give each release's value. The bench also checks the
+       version field and the register's length of 32 bits (spec 5.4).
+     - bench run ``idcode`` (trst_n pulses of one to four ``tck`` cycles, a
+       TMS reset and an instruction scan, in mid-traffic)
+
+Findings 1 to 13 come from the first review, 14 to 18 from the second and
+19 to 24 from the reading of release 1.5's change of function.
