@@ -201,7 +201,7 @@ test or run that covers it. Bench runs are named by their plusargs (see
        to E+4 is lost with the reset.
      - medium
      - The reset limit stays 8. A scheduler that keeps aging off must send
-       the packet again after each core reset (interface 6).
+       the packet again after each core reset (spec 3, interface 5).
      - bench run ``aging_off`` (core reset at limit 0, aged heads winning
        again after R)
    * - 23

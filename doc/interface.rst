@@ -122,7 +122,8 @@ first.
 ==============  =====  ============================================  ==========
 Instruction     Bits   Content                                       Reset
 ==============  =====  ============================================  ==========
-IDCODE          32     0x04E57001                                    constant
+IDCODE          32     0x14E57001 from release 1.5, 0x04E57001 in    constant
+                       release 1.4
 MBIST_START     1      1 at Update-DR requests a run                 0
 MBIST_STATUS    73     bit 0 done, bit 1+9s+m fail of slice s        0
                        macro m
@@ -156,6 +157,14 @@ A configuration packet among fragments      consumed at the fill head; fill
                                             fragments keep their order around
                                             it; other streams' order to it
                                             free
+A packet that writes the aging limit, and   the launch at edge P is picked
+heads that meet at one slice in the cycle   under the old limit, and the
+before edge P                               launches from P+1 under the new
+                                            one
+Aging limit 0 and heads that meet at one    release 1.5: no head is aged, and
+slice                                       fill wins, then hit, then
+                                            scratchpad; release 1.4: the
+                                            limit acts as 1
 A mark written below the occupancy          hold rises at the second edge
                                             after the packet is consumed
 ``TRACKER_ENTRIES`` + 1 registers           every fragment written; overflow
@@ -171,6 +180,8 @@ MBIST_START while a run is in progress      the status register is cleared;
 Core reset during traffic                   transfers accepted at edges E to
                                             E+4 are lost; no port transfers
                                             from E+5 until R+5
+Core reset with aging off (release 1.5)     the limit is 8 again, so aging is
+                                            on until a packet writes 0 again
 Core reset during MBIST                     the run is abandoned and started
                                             again while its request is high
 Core reset between MBIST done and the       the status register gets the true

@@ -31,7 +31,8 @@ captures 0001 and resets to IDCODE. TDO changes on the falling edge of
 =========  ===============  ===========================================
 Code       Instruction      Data register
 =========  ===============  ===========================================
-0001       IDCODE           IDCODE, 32 bits, reads 0x04E57001
+0001       IDCODE           IDCODE, 32 bits, reads 0x14E57001 from
+                            release 1.5 and 0x04E57001 in release 1.4
 1000       MBIST_START      start, 1 bit
 1001       MBIST_STATUS     status, 73 bits
 1010       OVERFLOW         overflow flags, 8 bits
@@ -48,7 +49,8 @@ selected register's length. The registers are listed below.
 ================  ======  ============================  =============================
 Register          Bits    Capture-DR loads              Update-DR
 ================  ======  ============================  =============================
-IDCODE            32      0x04E57001                    no action
+IDCODE            32      0x14E57001 from release 1.5,  no action
+                          0x04E57001 in release 1.4
 start             1       0                             1 requests a run and clears
                                                         the status register
 status            73      the status register           no action
@@ -204,7 +206,7 @@ The steps from power-up to the result are listed below. ``clk`` runs at up to
 3. Release ``rst_n``.
 4. Clock ``tck`` five times with TMS 1 and once with TMS 0, which leaves the
    controller in Run-Test/Idle. An IDCODE read (32 bits) must give
-   0x04E57001.
+   0x14E57001 from release 1.5 and 0x04E57001 in release 1.4.
 5. Load instruction 1000 (MBIST_START), shift a single 1 into the data
    register, pass Update-DR and clock ``tck`` once more.
 6. Wait at least 655 core cycles and then three ``tck`` cycles (0.72 us at

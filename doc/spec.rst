@@ -107,7 +107,10 @@ i (0 to 7)   lane i, bits 6..0      high-water mark of  48
 ===========  =====================  ==================  ===============
 
 A mark is legal from 1 to 64. The router clamps a written value of 0 to 1 and
-a value from 65 to 127 to 64. An aging limit of 0 acts as 1. The packet is
+a value from 65 to 127 to 64. In release 1.4 an aging limit of 0 acts as 1.
+From release 1.5 a limit of 0 is stored as 0 and turns aging off (section
+5.1), and limits from 1 to 15 act as in release 1.4. No port or TAP register
+shows the aging limit, and a core reset sets it to 8 again. The packet is
 consumed at the edge at which it leaves the head of the fill stream's skid
 buffer (edge P). The new values are in the router's configuration registers
 from edge P and in each slice's mark register from edge P+1, so the slice's
@@ -289,6 +292,11 @@ The arbitration rule is:
    wins.
 4. Remaining ties go to fill, then hit, then scratchpad.
 
+From release 1.5 no head is aged while the aging limit is 0, so heads that
+meet at one slice go by rule 4 alone. In release 1.4 a limit of 0 acts as 1.
+A limit written by a packet consumed at edge P decides the launches from edge
+P+1 on, and the launch at edge P is picked under the limit before it.
+
 A configuration packet at the fill head is consumed without arbitration.
 
 5.2 Release and hold
@@ -342,7 +350,8 @@ SAMPLE/PRELOAD are not implemented. TDO changes on the falling edge of
 =========  ===============  ====  ==========================================
 Code       Name             DR    Function
 =========  ===============  ====  ==========================================
-0001       IDCODE           32    0x04E57001 (reset instruction)
+0001       IDCODE           32    0x14E57001 from release 1.5, 0x04E57001
+                                  in release 1.4 (reset instruction)
 1000       MBIST_START      1     Update-DR with 1 requests a run
 1001       MBIST_STATUS     73    Capture-DR loads the status register
 1010       OVERFLOW         8     Capture-DR loads the overflow flags
@@ -351,7 +360,8 @@ others     BYPASS           1
 =========  ===============  ====  ==========================================
 
 The IDCODE's manufacturer field (bits 11 to 1) is 0 as a placeholder for chip
-integration. The status register holds done in bit 0 and the fail flag of
+integration. Its version field (bits 31 to 28) is 1 from release 1.5 and 0 in
+release 1.4. The status register holds done in bit 0 and the fail flag of
 slice s, macro m in bit 1 + 9s + m (macros 0 to 7 hold data, 8 the tags). Its
 bits shift out least significant first.
 

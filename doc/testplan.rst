@@ -57,6 +57,8 @@ the design, so the tracker size of the RTL reaches it as a plusarg.
 Plusarg                   Default   Use
 ========================  ========  ============================================
 ``+test=NAME``            streams   run to execute (section 4)
+``+then=NAME``            none      a second run after the first, with the
+                                    bench's settings restored in between
 ``+seed=N``               1         seed of the stimulus
 ``+tracker_entries=N``    64        ``TRACKER_ENTRIES`` of the RTL, 32 to 96
 ``+period_ns=T``          1.0       ``clk`` period
@@ -216,8 +218,10 @@ Plusargs                                                Covers                  
                                                         among the fragments of all streams
 ``+test=aging``                                         two and then three sources on one bank, on    3, 5.1          arbiter
                                                         each bank in turn under its own aging limit
-                                                        (8, 0 acting as 1, 1, 3, 15, 2, 6, 10), and
-                                                        then three sources on two banks with limit 4
+                                                        (8, 0, 1, 3, 15, 2, 6, 10), and then three
+                                                        sources on two banks with limit 4; 0 acts as
+                                                        1 in release 1.4 and turns aging off from
+                                                        release 1.5
 ``+test=alu``                                           mixed traffic with ALU results, and one       4.2, 4.3, IF 5  alu, bypass, drain,
                                                         tracked bank with ALU results placed 1, 2                     hold, load
                                                         and 3 edges after a load's acceptance, so
@@ -275,10 +279,22 @@ Plusargs                                                Covers                  
 ``+test=random +seed=7``                                six phases of random stream and ALU rates,    all             every scoreboard
                                                         random configuration packets and a core                       check
                                                         reset
+``+test=aging_off +then=idcode`` (release 1.5)          three streams on one bank, limit 8, then 1,   3, 5.1, 5.3,    arbiter, tap, every
+                                                        then 0 written in mid-traffic over aged       5.4, IF 5       scoreboard check
+                                                        heads, 3 and 0 again, and a core reset at
+                                                        limit 0 after which aged heads win again;
+                                                        then IDCODE in mid-traffic in the first DR
+                                                        scan after ``trst_n`` pulses of one to four
+                                                        ``tck`` cycles and after a TMS reset, and
+                                                        after an instruction scan, with its version
+                                                        field and length of 32 bits
 ======================================================  ============================================  ==============  ====================
 
 The tracker run must name the RTL's ``TRACKER_ENTRIES``. Every other run is
-legal for any size from 32 to 96.
+legal for any size from 32 to 96. Sign-off takes twelve runs at most, so the
+two runs of release 1.5 share one entry. The project's own runs of the
+patched copy (``make eco-bench``) also run ``+test=aging_off`` and
+``+test=idcode`` alone.
 
 4.1 Tracker holes
 -----------------
@@ -423,6 +439,12 @@ Check           Fault                                                     Run   
 ``timeout``     every write of bank 2 dropped after 300 cycles            streams       timeout, arbiter,
                                                                                         bypass, release
 ``throughput``  pass mark raised to 2.7                                   throughput    throughput
+``arbiter``     release 1.4's router, where a limit of 0 acts as 1        aging_off     arbiter
+``arbiter``     aging off tested on the stored limit, not on the one      aging_off     arbiter
+                that the edge loads
+``arbiter``     reset aging limit 0                                       aging_off     arbiter
+``arbiter``     release 1.4's bench against release 1.5's router          aging         arbiter
+``tap``         release 1.4's IDCODE, 0x04E57001                          idcode        tap
 ==============  ========================================================  ============  ========================
 
 7 Results
