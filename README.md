@@ -18,7 +18,9 @@ Release 1.3 is tagged `v1.3` (*Nemunas-WB Release 1.3*, `doc/release-1.3.rst`).
 Its figures come from one `make signoff` run from a clean clone of commit
 `6a5ea96`, with an empty build folder, from 2026-12-21 23:10 to 2026-12-22
 01:50 UTC (the release run, `runs/2026-12-21-release-1.3.rst`); the commits after
-`6a5ea96` change documents and records only. Both levels give SIGNOFF PASS,
+`6a5ea96` to the tag change documents and records only, and those after the
+tag add work toward releases 1.4 and 1.5 (see Open) without changing the
+release's build. Both levels give SIGNOFF PASS,
 the top in one run of its whole configuration with its record check
 comparing every figure with `runs/signoff.csv`, and every project check and
 hand-off check passes. The table gives the targets of the requirements
@@ -77,6 +79,20 @@ limits):
   repeaters in the spine and 5,154 hold cells on the return-stream inputs;
   a clock structure with a later common point, which would cut the hold
   cells, was not built (`runs/2026-12-21-top-hold-cells.rst`).
+- Release 1.4's spare cells are in trial on branch `spares-trial`: 15
+  clusters in the slice (1.34% of its cells) and 59 in the top (1.27%),
+  placed after the scan stitch and fixed; scan and MBIST pass and the slice
+  gave SIGNOFF PASS on an earlier draw of its sites, but flat timing of the
+  top misses capture setup from `tms` by 47.5 ps at SS, and the top's
+  sign-off has not run on it (`runs/2026-12-22-spares-trial.rst` on that
+  branch).
+- Release 1.5's change of function (IDCODE 0x14E57001; an aging limit of 0
+  turns aging off) stands as a patch under `eco/`, which `make eco-src`
+  applies to a copy under `build/eco`. Its 14 bench runs pass on the copy
+  (`make eco-bench`), the two new runs fail on the frozen RTL (`make
+  eco-unpatched`), and the review's findings are in `doc/design_review.rst`;
+  coverage, mutants, synthesis and the metal-only ECO on release 1.4's
+  routed top have not run (`runs/2026-12-22-eco-function.rst`).
 - Timing margin: the flow ends at 0 ps of setup in its own timing, and the
   first global route lands 163.2 ps below the tree stage (the release run's
   layout logs; `runs/2026-12-21-top-hold-forks.rst`).
