@@ -104,8 +104,9 @@ design, bench, coverage and mutant checks, the slice's flow through global
 placement with equivalence and floorplan checks, the four-state reset run and
 the top's early sign-off. It ends with a line `N passed, N failed`.
 CI passed in a fresh clone with an empty home and an empty environment at
-commit `6a5ea96` (5 passed, 0 failed, in 7 minutes); the commits after it
-change documents and records only.
+the release run's commit `6a5ea96`, at the tag and at commit `68a9dfa`,
+which holds the work after the tag (5 passed, 0 failed, in 7 to 8 minutes
+each); the commits after `68a9dfa` change documents only.
 
 `make final-slice`, `make final-top` and the other targets in
 `flow/*/rules.mk` rebuild every result from the committed files into
