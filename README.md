@@ -81,11 +81,12 @@ limits):
   cells, was not built (`runs/2026-12-21-top-hold-cells.rst`).
 - Release 1.4's spare cells are in trial on branch `spares-trial`: 15
   clusters in the slice (1.34% of its cells) and 59 in the top (1.27%),
-  placed after the scan stitch and fixed; scan and MBIST pass and the slice
-  gave SIGNOFF PASS on an earlier draw of its sites, but flat timing of the
-  top misses capture setup from `tms` by 47.5 ps at SS, and the top's
-  sign-off has not run on it (`runs/2026-12-22-spares-trial.rst` on that
-  branch).
+  placed after the scan stitch and fixed; scan and MBIST pass, the slice
+  gave SIGNOFF PASS on an earlier draw of its sites, and sign-off's slack
+  check of the top passes (setup 0 ps, hold +0.8 ps), but flat timing of
+  the top misses capture setup from `mbist_en` into slice 4 by 47.5 ps at
+  SS, and the top's whole sign-off has not run on it
+  (`runs/2026-12-22-spares-trial.rst` on that branch).
 - Release 1.5's change of function (IDCODE 0x14E57001; an aging limit of 0
   turns aging off) stands as a patch under `eco/`, which `make eco-src`
   applies to a copy under `build/eco`. Its 14 bench runs pass on the copy
