@@ -65,8 +65,8 @@ read_kit $corner
 read_def [env_value FLOW_DEF]
 read_spef [env_value FLOW_SPEF]
 # Read as sign-off reads it, outside the flow's read_constraints, whose
-# captured output would hide an error in the helper; a name that matches
-# nothing fails the session
+# captured output would hide an error in the helper. The recipe fails the
+# session on a name that matches nothing.
 set failed [catch {read_sdc $sdc} message]
 if {$failed} {
     error "port_slack: $sdc: $message"

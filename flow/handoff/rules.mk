@@ -288,7 +288,7 @@ handoff-sdc-check: $(HANDOFF_SDC_TABLES)
 
 # The check on a planted fault, which it must find: the return inputs'
 # budget of the top's func SDC raised from 450 to 460 ps, timed at SS
-HANDOFF_SDC_PLANTED := $(HANDOFF_SDC)/planted
+HANDOFF_SDC_PLANTED := $(HANDOFF_SDC)/nemunas_wb/planted
 
 $(HANDOFF_SDC_PLANTED)/func_ss.sdc: $(HANDOFF_SDC)/nemunas_wb/sdc/func_ss.sdc
 	@mkdir -p $(@D)
@@ -298,14 +298,7 @@ $(HANDOFF_SDC_PLANTED)/func_ss.sdc: $(HANDOFF_SDC)/nemunas_wb/sdc/func_ss.sdc
 $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: export PORT_SDC = $(HANDOFF_SDC_PLANTED)/func_ss.sdc
 $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: export PORT_OUT = $(HANDOFF_SDC_PLANTED)/func_ss.handoff
 $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: export FLOW_CORNER = SS
-$(HANDOFF_SDC_PLANTED)/%: export FLOW_BLOCK    = $(TOP)
-$(HANDOFF_SDC_PLANTED)/%: export FLOW_BUILD    = $(TOP_BUILD)
-$(HANDOFF_SDC_PLANTED)/%: export FLOW_SDC      = $(TOP_FLOW_SDC)
-$(HANDOFF_SDC_PLANTED)/%: export FLOW_SETTINGS = $(TOP_FLOW)/setup.tcl
-$(HANDOFF_SDC_PLANTED)/%: export FLOW_DEF      = $(TOP_BUILD)/6_final.def
-$(HANDOFF_SDC_PLANTED)/%: export FLOW_SPEF     = $(TOP_BUILD)/6_final.rcx.spef
-$(HANDOFF_SDC_PLANTED)/%: export MACRO_LEFS    = $(MACRO_LEF) $(TOP_SLICE_LEF)
-$(HANDOFF_SDC_PLANTED)/%: export MACRO_LIBS_SS = $(call macro_lib,SS) $(call top_slice_lib,SS)
+# The top's session settings come with the folder
 $(HANDOFF_SDC_PLANTED)/func_ss.handoff.tsv: $(HANDOFF_SDC_PLANTED)/func_ss.sdc $$(HANDOFF_SDC_DEPS_nemunas_wb) flow/handoff/port_slack.tcl
 	$(call handoff_timer,$(HANDOFF_SDC_PLANTED)/func_ss.handoff.log)
 
