@@ -295,8 +295,9 @@ Edge                   Event
 =====================  ======================================================
 E to E+4               transfers may still be accepted, and one that has not
                        reached the bank port by E+4 is lost
-E+5 until R+5          every ``ret_*_ready`` low, ``hold_alu`` high, no bank
-                       write, release or credit, ALU inputs ignored
+E+5 until R+5          every ``ret_*_ready`` low at each edge from E+5 to R+5
+                       (its register falls at E+4); ``hold_alu`` high, no
+                       bank write, release or credit, ALU inputs ignored
 R+5                    first ALU result sampled
 R+6                    first fragment accepted
 =====================  ======================================================
@@ -304,8 +305,10 @@ R+6                    first fragment accepted
 ``rst_n`` leaves the TAP, its instruction and the MBIST results alone.
 ``trst_n`` resets the TAP and every ``tck`` register asynchronously, with
 ``tck`` running or stopped, and leaves the ``clk`` domain alone. ``tms`` must
-be high while ``trst_n`` rises. ``test_mode`` and ``scan_en`` must be low in
-mission.
+be high while ``trst_n`` rises. ``trst_n`` must be low at every power-up, in
+every mode (for example from the chip's power-on reset), because the MBIST
+request and status register are reset by ``trst_n`` alone. ``test_mode`` and
+``scan_en`` must be low in mission.
 
 6 Schedulers
 ============
@@ -327,6 +330,10 @@ Ordering            never an ALU result and a load outstanding to one bank
 Hold                no ALU result issued to bank b from the cycle after
                     ``hold_alu[b]`` is seen high (results already issued
                     are still written)
+Core reset          a core reset clears the trackers, so a register not
+                    released by then is never released; the schedulers drop
+                    such registers or send both of their halves again, never
+                    one half alone
 ==================  ==========================================================
 
 A register is released on ``rel_*`` two cycles after the bank write that

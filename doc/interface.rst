@@ -104,6 +104,7 @@ Port                     Dir   Width  Function
 ``mbist_start``          in    1      start pulse
 ``mbist_hold``           in    1      force the hold during quiesce
 ``mbist_done``           out   1      run finished, held until mbist_en falls
+                                      or the next start
 ``mbist_fail``           out   9      sticky fail flag a macro (8 is the tags)
 ``test_mode``            in    1      test mode
 ``scan_en``              in    1      scan shift enable, clock-gate test enable
@@ -173,10 +174,9 @@ outstanding on one bank                     flag set; the register that found
 A TAP access during MBIST                   served; MBIST_STATUS reads done 0
                                             until the run ends and the result
                                             is copied
-MBIST_START while a run is in progress      the status register is cleared;
-                                            the request stays high, so the
-                                            running run's result is copied
-                                            when it ends
+MBIST_START while a run is in progress, or  the status register is cleared,
+after its done but before the copy          and that run's result is copied
+                                            and answers the start
 Core reset during traffic                   transfers accepted at edges E to
                                             E+4 are lost; no port transfers
                                             from E+5 until R+5
@@ -186,7 +186,7 @@ Core reset during MBIST                     the run is abandoned and started
                                             again while its request is high
 Core reset between MBIST done and the       the status register gets the true
 status copy                                 result (results are not reset)
-TAP reset during traffic                    no effect on ``clk`` ports
-TAP reset during MBIST                      the request and status clear; the
+``trst_n`` during traffic                   no effect on ``clk`` ports
+``trst_n`` during MBIST                     the request and status clear; the
                                             run finishes, no result is copied
 ==========================================  ==================================

@@ -63,7 +63,9 @@ bypass            1       0                             no action
 The status register holds done in bit 0 and the fail flag of slice s, macro m
 in bit 1 + 9s + m, where m is 0 to 7 for the data macros and 8 for the tag
 macro. It is cleared by ``trst_n`` and by a start, and it is loaded only when
-a finished run's result is copied.
+a finished run's result is copied. Test-Logic-Reset entered through TMS leaves
+the request and the status register, so a requested run still finishes and is
+copied.
 
 3 Run
 =====

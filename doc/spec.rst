@@ -209,7 +209,10 @@ A slice returns one credit on ``in_credit`` (a one-cycle pulse from a register)
 for each fragment that leaves its buffer by a read issue or bypasses it. The
 router holds 64 credits a slice and launches a fragment to a slice only while
 it holds a credit for it, so the buffer never overflows and the slice never
-stalls its ingress.
+stalls its ingress. ``in_credit`` is high in the cycle after the edge at which
+the macros take a read address, or at which the bank-write register takes a
+bypassed fragment. The router can launch against that credit from the third
+edge after the edge that loads ``in_credit``.
 
 4.5 Completion tracker
 ----------------------
@@ -263,9 +266,9 @@ once, with data backgrounds of all zeros and all ones:
 Each read is compared with its expected word when its data is out, and a
 mismatch sets that macro's sticky fail flag. ``mbist_done`` rises when the last
 compare is done and stays high with ``mbist_fail[8:0]`` until ``mbist_en``
-falls. A new start clears the flags. The run takes 640 cycles of operations and a few of pipeline. The
-buffer's pointers are not touched, so the buffer must be empty at the start;
-MBIST control ensures this.
+falls or a new start, which clears done and the flags. The run takes 640
+cycles of operations and a few of pipeline. The buffer's pointers are not
+touched, so the buffer must be empty at the start; MBIST control ensures this.
 
 5 Top
 =====
@@ -287,7 +290,8 @@ The arbitration rule is:
    quiescing the router.
 2. Each head has an age, the cycles it has waited at the head of its skid
    buffer, saturating at 15. A head is aged when its age is at least the aging
-   limit.
+   limit. A head's age is 0 in its first cycle at the head of its skid buffer
+   and rises by one at each edge at which it stays there.
 3. Aged heads win over heads that are not aged. Among aged heads the larger age
    wins.
 4. Remaining ties go to fill, then hit, then scratchpad.
@@ -298,6 +302,7 @@ A limit written by a packet consumed at edge P decides the launches from edge
 P+1 on, and the launch at edge P is picked under the limit before it.
 
 A configuration packet at the fill head is consumed without arbitration.
+While MBIST quiesces the router, a packet at the fill head waits there too.
 
 5.2 Release and hold
 --------------------
@@ -322,13 +327,19 @@ Event                                    Edge
 transfers may still be accepted; one     E to E+4
 that has not reached the bank port by
 E+4 is discarded by the reset
-logic in reset: every ``ret_*_ready``    from E+5 until R+5
-low, ``hold_alu`` high, no bank write,
-release or credit, ALU inputs ignored
+every ``ret_*_ready`` low at each edge   E+5 to R+5
+from E+5 to R+5 (its register falls at
+E+4)
+logic in reset: ``hold_alu`` high, no    from E+5 until R+5
+bank write, release or credit, ALU
+inputs ignored
 first ALU result sampled                 R+5
 ``ret_*_ready`` first high               after R+5
 first fragment accepted                  R+6
 =======================================  ===================================
+
+Apart from ``ret_*_ready``, each item names the edge that loads the register
+or samples the input.
 
 ``rst_n`` must stay low for at least 6 cycles. The core reset leaves the TAP,
 its instruction, the MBIST status register and the MBIST results untouched. A
@@ -337,7 +348,9 @@ run in progress is abandoned (section 5.5).
 ``trst_n`` resets the TAP controller, its instruction register and every
 ``tck`` register asynchronously, with ``tck`` stopped or running. It does not
 touch the ``clk`` domain, and functional traffic goes on. While ``test_mode``
-is high, ``trst_n`` is held inactive inside the block.
+is high, ``trst_n`` is held inactive inside the block. ``trst_n`` must be low
+at every power-up, in every mode (for example from the chip's power-on reset),
+because the MBIST request and status register are reset by ``trst_n`` alone.
 
 5.4 TAP
 -------
