@@ -414,9 +414,11 @@ two-stage synchronizers.
 
 With destinations spread evenly over the banks, three full streams and ALU
 results on half of each bank's cycles, the block must sustain at least 2.4
-fragments a cycle. Each slice then receives about 0.3 fragments a cycle and can
-drain up to 0.5. The loss comes from head-of-line blocking in the router: a
-head that loses arbitration holds its stream. The testbench's throughput run
+fragments a cycle. Spread evenly: each register's bank is equally likely,
+whatever its stream, and its two halves may come on any streams at any times.
+Each slice then receives about 0.3 fragments a cycle and can drain up to 0.5.
+The loss comes from head-of-line blocking in the router: a head that loses
+arbitration holds its stream. The testbench's throughput run
 measures the figure and prints it as ``FIGURE fragments_per_cycle``.
 
 7 Clocks and modes
