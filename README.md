@@ -28,7 +28,7 @@ against that run's figures.
 
 | Target | Specification | Release run | Check |
 |---|---|---|---|
-| Sustained throughput | at least 2.4 fragments a cycle | 2.636 over 2,000 cycles after 400 (seed 1) on the bench's workload: each of three streams offers a fragment whenever it has none waiting; a new register's bank is drawn uniformly (at most 32 registers outstanding a bank) and one half sent, the other half queued; each stream's next fragment comes from that queue at even odds while it holds one; ALU results at random on half of each bank's cycles | bench `+test=throughput`; sign-off goals |
+| Sustained throughput | at least 2.4 fragments a cycle | 2.636 over 2,000 cycles after 400 (seed 1): three full streams; banks uniform, at most 32 registers outstanding a bank; each register's second half queued and taken as any stream's next fragment at even odds; ALU results on a random half of each bank's cycles | bench `+test=throughput`; sign-off goals |
 | ALU result latency | 3 cycles | 3, asserted on every transfer | bench, every run |
 | Bypassed load latency | 5 cycles without contention | 5, asserted on every idle-slice transfer | bench, every run |
 | Clock, slice | 1.0 GHz, every mode, SS and FF | setup +42.6 ps (SS), hold +3.7 ps (FF) | slice sign-off |
