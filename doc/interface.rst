@@ -175,8 +175,13 @@ A TAP access during MBIST                   served; MBIST_STATUS reads done 0
                                             until the run ends and the result
                                             is copied
 MBIST_START while a run is in progress, or  the status register is cleared,
-after its done but before the copy          and that run's result is copied
-                                            and answers the start
+after its done while the synchronized done  and that run's result is copied
+is still low                                and answers the start
+MBIST_START while the synchronized done is  the status register is cleared, a
+high                                        copy at that ``tck`` edge is
+                                            dropped, and a new run, started
+                                            once done is seen low, answers
+                                            the start
 Core reset during traffic                   transfers accepted at edges E to
                                             E+4 are lost; no port transfers
                                             from E+5 until R+5
