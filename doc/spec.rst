@@ -418,8 +418,8 @@ fragments a cycle. Spread evenly: each register's bank is equally likely,
 whatever its stream, and its two halves may come on any streams at any times.
 Each slice then receives about 0.3 fragments a cycle and can drain up to 0.5.
 The loss comes from head-of-line blocking in the router: a head that loses
-arbitration holds its stream. The testbench's throughput run
-measures the figure and prints it as ``FIGURE fragments_per_cycle``.
+arbitration holds its stream. The testbench's throughput run measures the
+figure and prints it as ``FIGURE fragments_per_cycle``.
 
 7 Clocks and modes
 ==================
